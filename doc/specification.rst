@@ -1,0 +1,515 @@
+.. ----------------------------------------------------------------------
+.. specification.rst    Teal-HXU halo-exchange subsystem specification
+.. ----------------------------------------------------------------------
+
+==========================================
+Teal-HXU Halo-Exchange Unit: Specification
+==========================================
+
+1. Design
+=========
+
+Teal-HXU moves the halo of a spatially split convolution layer between the
+eight cores of one NPU cluster. Each core has one halo unit (``hxu_halo``), a
+hardened partition that taps the core's output stream, keeps the border beats
+in four edge buffers, sends them to the four mesh neighbours over
+credit-based links and merges what it receives, with zero padding at tensor
+edges, into the core's input line buffer. The top (``hxu_top``) holds the
+eight partitions, the link stations, the aggregator that carries the twelve
+cluster-edge links to one 256-bit NoC port, and the AHB-Lite register block.
+The process is ASAP7 and the core clock is 1.0 GHz at SS, 0.63 V, 100 C.
+The chip has four clusters, numbered 0 to 3.
+
+2. Levels, Instances and Frames
+===============================
+
+2.1 Instances
+-------------
+
+The top holds eight copies of one hardened partition. The north row is placed
+R0 and the south row MX.
+
+=========== ====== ======== ============= ===========
+Instance    Row    Column   Core index k  Orientation
+=========== ====== ======== ============= ===========
+u_halo_n0   north  0        0             R0
+u_halo_n1   north  1        1             R0
+u_halo_n2   north  2        2             R0
+u_halo_n3   north  3        3             R0
+u_halo_s0   south  0        4             MX
+u_halo_s1   south  1        5             MX
+u_halo_s2   south  2        6             MX
+u_halo_s3   south  3        7             MX
+=========== ====== ======== ============= ===========
+
+2.2 Partition frame and tensor frame
+------------------------------------
+
+Link ports are named by the physical edge of the partition in its own frame,
+so one abstract serves both orientations. ``west`` and ``east`` are the side
+links, ``spine`` connects to the other row and ``outer`` to the neighbouring
+cluster. The tile, however, has tensor directions. The strap ``strap_south``
+(0 in the north row, 1 in the south row) maps them as follows.
+
+=============== ================= =================
+Tensor side     strap_south = 0   strap_south = 1
+=============== ================= =================
+north (row -1)  outer             spine
+south (row H)   spine             outer
+west (col -1)   west              west
+east (col W)    east              east
+=============== ================= =================
+
+Rows grow southward and columns eastward in the tensor frame. In the rest of
+this document N, S, W and E are tensor sides, and the vertical links are the
+two links that serve N and S.
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+The design has two clocks, asynchronous to each other.
+
+========== ====================== ============= ========== =====================================
+Clock      Port                   Functional    Shift      Domain
+========== ====================== ============= ========== =====================================
+Core       ``clk_core``           1.000 ns      10 ns      partitions, aggregator, trunks, NoC,
+                                                           core-side configuration
+Fabric     ``clk_fab``            2.000 ns      10 ns      AHB-Lite register block
+========== ====================== ============= ========== =====================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. The modes are
+``func`` and ``shift``. In ``shift`` both ``scan_en`` and ``test_mode`` are 1
+and both clocks run at 100 MHz.
+
+3.2 Resets
+----------
+
+``rst_core_n`` is asynchronous and active low. ``hxu_reset_sync`` in the top
+turns it into a synchronous reset, which ``test_mode`` bypasses. The result is
+registered once in the top and once at each partition pin, so every partition
+and the top's core logic leave reset in the same cycle. ``rst_fab_n`` is the
+AHB-Lite HRESETn. The fabric deasserts it synchronously to ``clk_fab``, and it
+resets the register block directly, so the first access after it ends is
+captured. It reaches the core side only through ``hxu_reset_sync``.
+
+Functional flip-flops have a synchronous reset, because no ASAP7 scan
+flip-flop has an asynchronous one. Payload registers and RAM contents have no
+reset.
+
+3.3 A reset of one domain alone
+-------------------------------
+
+Either reset may be asserted while the other domain runs. No valid/ready port
+accepts a transfer while the logic behind it is in reset: ``tap_ready``,
+``noc_rx_ready`` and every link credit and token output are 0, and
+``lb_valid``, ``noc_tx_valid`` and every link ``tx_valid`` are 0.
+
+A core reset clears every core-side state, including the loaded
+configuration, both readiness slots, all buffers, credits and tokens. The
+fabric registers keep their values. A commit that was pending when the core
+reset began completes after it, once the partitions are idle. Because the
+cluster-edge peers share the chip's core reset, a core reset is taken in all
+clusters in the same window. A NoC beat that was waiting at ``noc_rx`` or in
+the NoC during the reset can still arrive afterwards. Section 6.6 states how
+such beats are discarded.
+
+A fabric reset returns every register to its reset value and ends the AHB-Lite
+transfer in progress. The core side keeps its loaded configuration and goes on
+with its traffic. The commit handshake returns to its idle state, and
+``cfg_pending`` reads 1 until the core side has dropped its acknowledge.
+
+4. Formats
+==========
+
+4.1 Position tag
+----------------
+
+Every tap beat carries a 19-bit tag.
+
+========= ====== ===========================================
+Bits      Field  Meaning
+========= ====== ===========================================
+[18]      parity Tile parity, tile index modulo 2
+[17:12]   group  Channel group, 0 to groups - 1
+[11:6]    row    Row, 0 to height - 1
+[5:0]     col    Column, 0 to width - 1
+========= ====== ===========================================
+
+Within a tile the core sends channel group 0 in raster order, then group 1 and
+so on. Tiles follow one another in order, and the parity alternates from 0 at
+the first tile after each ``cfg_load``.
+
+4.2 Line-buffer tag
+-------------------
+
+Every line-buffer beat carries a 20-bit tag. Rows and columns are extended by
+the halo and offset by two, so row -2 is 0 and row height + 1 is height + 3.
+
+========= ======= ===========================================
+Bits      Field   Meaning
+========= ======= ===========================================
+[19]      pad     1 for a padding beat, whose data is zero
+[18]      parity  Tile parity
+[17:12]   group   Channel group
+[11:6]    row     Extended row, row + 2
+[5:0]     col     Extended column, col + 2
+========= ======= ===========================================
+
+4.3 Flit
+--------
+
+A flit is 144 bits, the 128-bit payload in bits [127:0] and a 16-bit header
+in bits [143:128].
+
+========= ======= ======================================================
+Bits      Field   Meaning
+========= ======= ======================================================
+[143:142] mark    Vertical link: {forward east, forward west}.
+                  Side link: {from north, corner}
+[141]     parity  Tile parity
+[140:135] group   Channel group
+[134]     depth   Depth index within the band (section 5.3)
+[133:128] pos     Position along the edge: column for N and S bands,
+                  row for W and E bands
+========= ======= ======================================================
+
+The header is built when a flit leaves the edge buffer, so no header is stored
+in the RAM.
+
+5. Partition
+============
+
+5.1 Units and pipeline
+----------------------
+
+The partition holds the units below, one module per file.
+
+==================== =======================================================
+Unit                 Function
+==================== =======================================================
+hxu_tap              Registers the tap beat, checks its tag and classifies
+                     it into bands and corners
+hxu_edge_buffer (4)  Stores one band of one channel group, with a valid bit
+                     per entry, and reads entries back in raster order
+hxu_link_tx (4)      Chooses between the edge buffer and forwarded corners,
+                     holds credits and tile tokens, registers the flit at
+                     the pin
+hxu_link_rx (4)      Registers the flit at the pin, keeps INBOUND_DEPTH
+                     entries behind per-entry clock gates, returns credits
+                     and tokens
+hxu_forward          Copies flagged flits from the two vertical links to
+                     the west and east links
+hxu_merge            Picks one beat a cycle from the four inbound heads and
+                     the padding generator and drives the line-buffer port
+hxu_ready            Counts beats for four edges and four corners in each of
+                     two slots, raises rdy_valid and opens a slot on release
+==================== =======================================================
+
+Without contention a beat moves as follows. Cycle c is the cycle in which the
+tap beat is accepted, and the latency is the cycle in which the line-buffer
+beat is accepted, less c, with ``lb_ready`` held high.
+
+===== ===============================================================
+Cycle Stage
+===== ===============================================================
+c+1   Tap input register, classification decoded from it
+c+2   Edge RAM write and valid bit set
+c+3   Edge RAM read (data after the edge)
+c+4   Link output register at the partition pin
+c+5   Neighbour's link input register at its pin
+c+6   Merge select register (inbound head, bypassed when empty)
+c+7   Line-buffer output register, beat accepted
+===== ===============================================================
+
+A flagged corner is copied from the vertical neighbour's inbound head to its
+side link output register in cycle c+6, reaches the diagonal core's input
+register in c+7, and its line-buffer port in c+9. The bound is 11 cycles.
+
+5.2 Tap and classification
+--------------------------
+
+``hxu_tap`` accepts one beat a cycle. It keeps the expected next position
+(parity, group, row, col). A beat whose tag is out of range for the loaded
+configuration, or differs from the expected position, is accepted and
+dropped, the expected position is left as it was, and ``sts_tag_error`` is set
+until the next ``cfg_load`` or core reset. A beat at the expected position is
+written to every band that contains it and whose side is not a tensor edge.
+
+========== =============================== ===================================
+Band       Contains                        Edge-buffer address
+========== =============================== ===================================
+N          row < depth                     row x width + col
+S          row >= height - depth           (row - height + depth) x width + col
+W          col < depth                     row x depth + col
+E          col >= width - depth            row x depth + (col - width + depth)
+========== =============================== ===================================
+
+A pixel of an N or S band flit is marked for forwarding west when
+col < depth and W is not a tensor edge, and east when col >= width - depth and
+E is not a tensor edge. A narrow tile (width < 2 x depth) therefore marks some
+flits for both sides.
+
+The tap holds ``tap_ready`` low while an edge buffer that the beat must be
+written to still holds a valid entry at its address.
+
+5.3 Edge buffer
+---------------
+
+Each edge buffer is one ``hxu_edge_ram`` of 128 entries of 128 bits (two
+``fakeregfile_128x64`` macros side by side), with a valid bit per entry. A
+band of one channel group has depth x length entries, at most 120. The reader
+sends entries in address order, waiting for each valid bit, and wraps to
+address 0 for the next channel group and, after the last group, the next
+tile. The header's depth index is the row within an N or S band and the
+column within a W or E band, counted from the tile's outer edge
+(0 is row 0 or column 0 of the tile for N and W, and row height - depth or
+column width - depth for S and E). An entry's valid bit is cleared when it is
+read, so the tap may write the next group's beat there.
+
+5.4 Links, credits and tokens
+-----------------------------
+
+A link carries one flit a cycle in each direction. Two kinds of credit return
+on the opposite direction's wires as one-cycle pulses: a buffer credit
+(``rx_credit`` at the receiver, ``tx_credit`` at the sender) returns one
+inbound entry, and a tile token (``rx_token``, ``tx_token``) opens one
+readiness slot.
+
+Both counts start at zero after reset. Once its own reset has ended, a
+receiver grants ``INBOUND_DEPTH`` credits, one a cycle, and two tokens. It
+returns a credit when an inbound entry is freed, and a token when a readiness
+slot is released (section 5.7). Tokens are granted in strict alternation of
+parity, starting with parity 0, and a sender takes them in the same order, so
+the wire needs no parity.
+
+A sender keeps a credit count and an open bit per parity. A token sets the open
+bit of its parity. A flit of parity p may leave only with a credit and open[p].
+The sender counts the flits of each parity that it sends, and clears open[p]
+when the tile's last flit on that link has left. That count, for one tile, is
+the band (depth x length x groups) plus depth x depth x groups for each
+vertical neighbour whose corner it forwards on that link.
+
+A tile edge that is a tensor edge carries no traffic. Its sender sends
+nothing, its receiver expects nothing, and it grants no token on release.
+
+5.5 Inbound buffer and forwarding
+---------------------------------
+
+``hxu_link_rx`` registers the flit at the pin and keeps up to
+``INBOUND_DEPTH`` entries. The head is the oldest entry, or the input register
+itself when the buffer is empty. A head from a vertical link needs a merge and
+one copy for each set forward bit. A head from a side link needs a merge only.
+The head is freed, and its credit returned, when all of these are done, so a
+flit marked for both sides is copied to both.
+
+A side link's transmitter takes, each cycle, one flit from its edge buffer
+reader or a copy from one of the two vertical heads, by round robin among
+those whose parity is open and that have a credit. A copy is sent with mark
+{from north, 1}. A flit from a side link is never forwarded, so the channel
+dependencies form no cycle.
+
+5.6 Merge and padding
+---------------------
+
+``hxu_merge`` takes one beat a cycle, by round robin, from the four inbound
+heads and the padding generator, and drives the line-buffer port, whose output
+register holds the beat until ``lb_ready``. The beat's extended position is
+derived from the link, the header and the loaded size.
+
+In the table below i is the flit's depth index, x its position, d the loaded
+halo depth, and W and H the loaded width and height.
+
+========================== ================= =================
+Flit received              Extended row      Extended column
+========================== ================= =================
+N link, band               i - d + 2         x + 2
+S link, band               H + 2 + i         x + 2
+W link, band               x + 2             i - d + 2
+E link, band               x + 2             W + 2 + i
+W link, corner from north  i - d + 2         x - W + 2
+W link, corner from south  H + 2 + i         x - W + 2
+E link, corner from north  i - d + 2         W + 2 + x
+E link, corner from south  H + 2 + i         W + 2 + x
+========================== ================= =================
+
+The padding generator fills every region behind a tensor edge with zero beats
+(``pad`` = 1): an edge region when its side is a tensor edge, and a corner
+when either of its sides is. It pads tile t once the tap has accepted the
+first beat of tile t and slot t mod 2 is free, in group, row and column order.
+
+5.7 Readiness
+-------------
+
+``hxu_ready`` has two slots. Slot p holds the tile of parity p. Each slot
+counts the beats written to the line-buffer port for its eight regions (four
+edges and four corners), received and padded alike, against depth x length x
+groups for an edge and depth x depth x groups for a corner. ``rdy_valid[p]``
+rises when all eight are complete and stays high until ``rdy_release[p]``,
+which frees the slot. A release of a slot that is not valid is ignored.
+Tokens for a release go out in parity order, so a release of the younger
+slot is held until the older one is released.
+
+5.8 Idle
+--------
+
+``sts_idle`` is 1 when both slots are free, the tap expects the first beat of
+a tile, all edge buffers and inbound buffers are empty, and every link's
+sender holds ``INBOUND_DEPTH`` credits and both open bits.
+
+6. Top
+======
+
+6.1 Units
+---------
+
+=================== =======================================================
+Unit                Function
+=================== =======================================================
+hxu_aggr_west       Cluster-edge links 0, 1, 4, 5, 8 and 9: six-entry receive
+                    buffers, the west merge onto the eastbound trunk,
+                    staging and delivery of westbound flits
+hxu_aggr_east       Cluster-edge links 2, 3, 6, 7, 10 and 11, arbitration with
+                    the eastbound trunk, the NoC port, decoding of NoC input
+hxu_link_station    One register stage of a trunk direction, with flow control
+hxu_ahb_regs        AHB-Lite slave, configuration and status registers
+hxu_cfg_cdc         Commit handshake and configuration shadow, fabric to core
+hxu_sts_cdc         Status handshake, core to fabric
+=================== =======================================================
+
+6.2 Cluster-edge links
+----------------------
+
+The twelve cluster-edge links are numbered as follows.
+
+====== ============ =========== ========
+Link   Partition    Port        Half
+====== ============ =========== ========
+0..3   n0..n3       outer       0, 1 west; 2, 3 east
+4..7   s0..s3       outer       4, 5 west; 6, 7 east
+8      n0           west        west
+9      s0           west        west
+10     n3           east        east
+11     s3           east        east
+====== ============ =========== ========
+
+6.3 NoC beat
+------------
+
+A NoC beat is 256 bits and goes to one cluster. It carries at most one flit,
+and the returns owed to the destination's partner links, indexed by the
+sender's link number.
+
+=========== ============== ==============================================
+Bits        Field          Meaning
+=========== ============== ==============================================
+[143:0]     flit           Flit, valid when flit_valid is 1
+[147:144]   link           Sender's link number of the flit
+[148]       flit_valid     The beat carries a flit
+[150:149]   dest           Destination cluster
+[152:151]   source         Sending cluster
+[164:153]   layer_ready    One per link: a layer-ready message
+[176:165]   restart        One per link: first message after a core reset
+[200:177]   tokens         Two bits per link: tile tokens, 0 to 2
+[236:201]   credits        Three bits per link: end-to-end credits, 0 to 7
+[255:237]   zero
+=========== ============== ==============================================
+
+A received field for sender link k from cluster s belongs to the local link l
+whose route is live with partner cluster s and partner link k. A field that
+matches no live route is dropped.
+
+6.4 End-to-end credits
+----------------------
+
+The NoC input is never held for one link's partition. Every cluster-edge link
+has end-to-end buffer credits, returned in NoC beats and backed, at the
+receiving cluster, by a two-entry staging buffer in the aggregator and the
+partition's own inbound buffer. The sending aggregator holds
+``INBOUND_DEPTH + 2`` credits for each live link once granted, and sends a
+flit to the NoC only with one. The receiving aggregator owes two credits after
+reset and one more for each ``rx_credit`` pulse from the partition, and
+delivers staged flits to the partition under the partition's local credits.
+``noc_rx_ready`` is 1 whenever the core domain is out of reset.
+
+Towards the partition, the aggregator is the link's peer: it grants credits
+for its six-entry receive buffer after reset, relays tokens from the NoC as
+``tx_token`` pulses, and relays the partition's ``rx_token`` pulses as owed
+tokens.
+
+6.5 Layer-ready
+---------------
+
+After every ``cfg_load`` the aggregator sends one layer-ready message on each
+live cluster-edge link. After each ``cfg_load`` a link's flits are held in the
+aggregator until one layer-ready message from its partner has been received
+for the new layer, and that message is then consumed. A cluster that starts a
+layer first therefore cannot send flits that its partner would count under
+its previous configuration.
+
+6.6 Restart after a core reset
+------------------------------
+
+After a core reset every link discards the NoC fields addressed to it until a
+beat arrives with its restart bit set. The first message that the aggregator
+sends on each link after a core reset carries the restart bit. Tokens,
+credits and flits that were in the NoC before the reset are thus never
+counted. A restart message of the previous reset that is still in the NoC
+when a new reset ends would be taken as the new one. This is not covered.
+
+6.7 Latency and arbitration
+---------------------------
+
+From a cluster-edge partition pin to the NoC port a flit takes at most four
+cycles without contention: the receive buffer, the west merge or east
+arbitration register, one trunk station for the west half, and the NoC output
+register. The NoC output arbitrates by round robin over the twelve link
+numbers, and a beat also carries all returns owed to its destination. Returns
+owed to a cluster that no flit is going to leave in a return-only beat.
+
+7. Configuration and Registers
+==============================
+
+Configuration is written over AHB-Lite and committed by a write of COMMIT.
+The commit copies the registers into a shadow held until the core side
+acknowledges. The core side raises ``cfg_load`` for one cycle when every
+partition reports ``sts_idle`` and the aggregator is idle. ``cfg_pending`` is
+readable, and a configuration write or a commit while it is set gets an
+AHB-Lite ERROR response and changes nothing. A commit of an invalid
+configuration also gets ERROR.
+
+7.1 Register map
+----------------
+
+The register block decodes ``ahb_haddr[7:0]`` as word addresses. Only word
+transfers (``ahb_hsize`` = 2) are defined. Any other size, and a write to a
+read-only or unmapped address, gets ERROR. A read of an unmapped address
+returns 0 with OKAY.
+
+======= ========= ====== ==========================================================
+Address Name      Access Fields
+======= ========= ====== ==========================================================
+0x00    ID        RO     [31:0] 0x4858_0001
+0x04    CTRL      WO     [0] COMMIT, write 1 to commit; reads 0
+0x08    STATUS    RO     [0] cfg_pending, [1] all idle, [2] aggregator idle,
+                         [15:8] partition k idle, [23:16] partition k tag error
+0x0C    TILE      RW     [5:0] width, [13:8] height, [17:16] depth,
+                         [30:24] groups
+0x10    EDGE      RW     [4k+3:4k] tensor edges of core k: [4k] N, [4k+1] S,
+                         [4k+2] W, [4k+3] E
+0x14    CLUSTER   RW     [1:0] this cluster's number
+0x20+4l ROUTE[l]  RW     l = 0 to 11: [0] live, [5:4] partner cluster,
+                         [11:8] partner link
+======= ========= ====== ==========================================================
+
+All RW registers reset to 0. A commit is valid when depth is 1 or 2, width and
+height lie between depth and 60, and groups lie between 1 and 64. STATUS is
+sampled from the core side through ``hxu_sts_cdc`` and may lag by up to 12
+fabric cycles. The tag-error bits are those of the partitions' ``sts_tag_error``.
+
+8. Size
+=======
+
+To be completed from the first synthesis.
