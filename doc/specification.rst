@@ -2,10 +2,11 @@
 .. specification.rst    Teal-HXU halo-exchange subsystem specification
 .. ----------------------------------------------------------------------
 
-==========================================
+##########################################
 Teal-HXU Halo-Exchange Unit: Specification
-==========================================
+##########################################
 
+=========
 1. Design
 =========
 
@@ -20,14 +21,15 @@ cluster-edge links to one 256-bit NoC port, and the AHB-Lite register block.
 The process is ASAP7 and the core clock is 1.0 GHz at SS, 0.63 V, 100 C.
 The chip has four clusters, numbered 0 to 3.
 
+===============================
 2. Levels, Instances and Frames
 ===============================
 
 2.1 Instances
 -------------
 
-The top holds eight copies of one hardened partition. The north row is placed
-R0 and the south row MX.
+The top holds eight copies of one hardened partition, listed below. The north
+row is placed R0 and the south row MX.
 
 =========== ====== ======== ============= ===========
 Instance    Row    Column   Core index k  Orientation
@@ -46,10 +48,10 @@ u_halo_s3   south  3        7             MX
 ------------------------------------
 
 Link ports are named by the physical edge of the partition in its own frame,
-so one abstract serves both orientations. ``west`` and ``east`` are the side
-links, ``spine`` connects to the other row and ``outer`` to the neighbouring
-cluster. The tile, however, has tensor directions. The strap ``strap_south``
-(0 in the north row, 1 in the south row) maps them as follows.
+which lets one abstract serve both orientations. ``west`` and ``east`` are the
+side links, ``spine`` connects to the other row and ``outer`` to the
+neighbouring cluster. The tile, however, has tensor directions. The strap
+``strap_south`` (0 in the north row, 1 in the south row) maps them as follows.
 
 =============== ================= =================
 Tensor side     strap_south = 0   strap_south = 1
@@ -64,6 +66,7 @@ Rows grow southward and columns eastward in the tensor frame. In the rest of
 this document N, S, W and E are tensor sides, and the vertical links are the
 two links that serve N and S.
 
+===========================
 3. Clocks, Resets and Modes
 ===========================
 
@@ -89,11 +92,12 @@ and both clocks run at 100 MHz.
 
 ``rst_core_n`` is asynchronous and active low. ``hxu_reset_sync`` in the top
 turns it into a synchronous reset, which ``test_mode`` bypasses. The result is
-registered once in the top and once at each partition pin, so every partition
-and the top's core logic leave reset in the same cycle. ``rst_fab_n`` is the
-AHB-Lite HRESETn. The fabric deasserts it synchronously to ``clk_fab``, and it
-resets the register block directly, so the first access after it ends is
-captured. It reaches the core side only through ``hxu_reset_sync``.
+registered once in the top and once at each partition pin, and every
+partition and the top's core logic leave reset in the same cycle.
+``rst_fab_n`` is the AHB-Lite HRESETn. The fabric deasserts it synchronously
+to ``clk_fab``, and it resets the register block directly, so the first
+access after it ends is captured. It reaches the core side only through
+``hxu_reset_sync``.
 
 Functional flip-flops have a synchronous reset, because no ASAP7 scan
 flip-flop has an asynchronous one. Payload registers and RAM contents have no
@@ -103,9 +107,9 @@ reset.
 -------------------------------
 
 Either reset may be asserted while the other domain runs. No valid/ready port
-accepts a transfer while the logic behind it is in reset: ``tap_ready``,
-``noc_rx_ready`` and every link credit and token output are 0, and
-``lb_valid``, ``noc_tx_valid`` and every link ``tx_valid`` are 0.
+accepts a transfer while the logic behind it is in reset. In that time
+``tap_ready``, ``noc_rx_ready`` and every link credit and token output are 0,
+and ``lb_valid``, ``noc_tx_valid`` and every link ``tx_valid`` are 0.
 
 A core reset clears every core-side state, including the loaded
 configuration, both readiness slots, all buffers, credits and tokens. The
@@ -121,13 +125,14 @@ transfer in progress. The core side keeps its loaded configuration and goes on
 with its traffic. The commit handshake returns to its idle state, and
 ``cfg_pending`` reads 1 until the core side has dropped its acknowledge.
 
+==========
 4. Formats
 ==========
 
 4.1 Position tag
 ----------------
 
-Every tap beat carries a 19-bit tag.
+Every tap beat carries a 19-bit tag with the fields below.
 
 ========= ====== ===========================================
 Bits      Field  Meaning
@@ -145,8 +150,9 @@ the first tile after each ``cfg_load``.
 4.2 Line-buffer tag
 -------------------
 
-Every line-buffer beat carries a 20-bit tag. Rows and columns are extended by
-the halo and offset by two, so row -2 is 0 and row height + 1 is height + 3.
+Every line-buffer beat carries a 20-bit tag, given below. Rows and columns are
+extended by the halo and offset by two, so row -2 is 0 and row height + 1 is
+height + 3.
 
 ========= ======= ===========================================
 Bits      Field   Meaning
@@ -162,7 +168,7 @@ Bits      Field   Meaning
 --------
 
 A flit is 144 bits, the 128-bit payload in bits [127:0] and a 16-bit header
-in bits [143:128].
+in bits [143:128]. The header fields are listed below.
 
 ========= ======= ======================================================
 Bits      Field   Meaning
@@ -176,9 +182,10 @@ Bits      Field   Meaning
                   row for W and E bands
 ========= ======= ======================================================
 
-The header is built when a flit leaves the edge buffer, so no header is stored
-in the RAM.
+The header is built when a flit leaves the edge buffer, and no header is
+stored in the RAM.
 
+============
 5. Partition
 ============
 
@@ -208,9 +215,9 @@ hxu_ready            Counts beats for four edges and four corners in each of
                      two slots, raises rdy_valid and opens a slot on release
 ==================== =======================================================
 
-Without contention a beat moves as follows. Cycle c is the cycle in which the
-tap beat is accepted, and the latency is the cycle in which the line-buffer
-beat is accepted, less c, with ``lb_ready`` held high.
+Without contention a beat moves through the stages below. Cycle c is the cycle
+in which the tap beat is accepted, and the latency is the cycle in which the
+line-buffer beat is accepted, less c, with ``lb_ready`` held high.
 
 ===== ===============================================================
 Cycle Stage
@@ -237,6 +244,7 @@ configuration, or differs from the expected position, is accepted and
 dropped, the expected position is left as it was, and ``sts_tag_error`` is set
 until the next ``cfg_load`` or core reset. A beat at the expected position is
 written to every band that contains it and whose side is not a tensor edge.
+The bands and their edge-buffer addresses are given below.
 
 ========== =============================== ===================================
 Band       Contains                        Edge-buffer address
@@ -267,7 +275,7 @@ tile. The header's depth index is the row within an N or S band and the
 column within a W or E band, counted from the tile's outer edge
 (0 is row 0 or column 0 of the tile for N and W, and row height - depth or
 column width - depth for S and E). An entry's valid bit is cleared when it is
-read, so the tap may write the next group's beat there.
+read, and the tap may then write the next group's beat there.
 
 5.4 Links, credits and tokens
 -----------------------------
@@ -283,7 +291,9 @@ receiver grants ``INBOUND_DEPTH`` credits, one a cycle, and two tokens. It
 returns a credit when an inbound entry is freed, and a token when a readiness
 slot is released (section 5.7). Tokens are granted in strict alternation of
 parity, starting with parity 0, and a sender takes them in the same order, so
-the wire needs no parity.
+the wire needs no parity. At every ``cfg_load`` the receiver's and the
+sender's token order return to parity 0, in step with the tile parity
+(section 4.1). A layer may then have an odd number of tiles.
 
 A sender keeps a credit count and an open bit per parity. A token sets the open
 bit of its parity. A flit of parity p may leave only with a credit and open[p].
@@ -302,8 +312,8 @@ nothing, its receiver expects nothing, and it grants no token on release.
 ``INBOUND_DEPTH`` entries. The head is the oldest entry, or the input register
 itself when the buffer is empty. A head from a vertical link needs a merge and
 one copy for each set forward bit. A head from a side link needs a merge only.
-The head is freed, and its credit returned, when all of these are done, so a
-flit marked for both sides is copied to both.
+The head is freed, and its credit returned, when all of these are done, which
+means that a flit marked for both sides is copied to both.
 
 A side link's transmitter takes, each cycle, one flit from its edge buffer
 reader or a copy from one of the two vertical heads, by round robin among
@@ -336,9 +346,10 @@ E link, corner from south  H + 2 + i         W + 2 + x
 ========================== ================= =================
 
 The padding generator fills every region behind a tensor edge with zero beats
-(``pad`` = 1): an edge region when its side is a tensor edge, and a corner
-when either of its sides is. It pads tile t once the tap has accepted the
-first beat of tile t and slot t mod 2 is free, in group, row and column order.
+(``pad`` = 1). It pads an edge region when its side is a tensor edge, and a
+corner when either of its sides is. It pads tile t once the tap has accepted
+the first beat of tile t and slot t mod 2 is free, in group, row and column
+order.
 
 5.7 Readiness
 -------------
@@ -357,13 +368,17 @@ slot is held until the older one is released.
 
 ``sts_idle`` is 1 when both slots are free, the tap expects the first beat of
 a tile, all edge buffers and inbound buffers are empty, and every link's
-sender holds ``INBOUND_DEPTH`` credits and both open bits.
+sender holds every credit granted to it since reset (``INBOUND_DEPTH`` from a
+partition, six from the aggregator) and both open bits.
 
+======
 6. Top
 ======
 
 6.1 Units
 ---------
+
+The top holds the units below besides the eight partitions.
 
 =================== =======================================================
 Unit                Function
@@ -400,7 +415,7 @@ Link   Partition    Port        Half
 
 A NoC beat is 256 bits and goes to one cluster. It carries at most one flit,
 and the returns owed to the destination's partner links, indexed by the
-sender's link number.
+sender's link number. Its fields are given below.
 
 =========== ============== ==============================================
 Bits        Field          Meaning
@@ -417,9 +432,15 @@ Bits        Field          Meaning
 [255:237]   zero
 =========== ============== ==============================================
 
-A received field for sender link k from cluster s belongs to the local link l
-whose route is live with partner cluster s and partner link k. A field that
-matches no live route is dropped.
+Partner links are fixed by the chip's layout: the outer link of north-row
+core i (link i) meets the outer link of south-row core i (link 4 + i) of the
+cluster to the north, and the west links 8 and 9 meet the east links 10 and 11
+of the cluster to the west, in the same row. A received field for sender link
+k therefore belongs to the local link that partners k (link k + 4 for k below
+4, k - 4 for k from 4 to 7, k + 2 for 8 and 9, k - 2 for 10 and 11), whether
+or not that link is live yet. The source field is not checked. A link's
+partner cluster is fixed between core resets, and only its live bit may change
+from one layer to the next.
 
 6.4 End-to-end credits
 ----------------------
@@ -432,12 +453,18 @@ partition's own inbound buffer. The sending aggregator holds
 flit to the NoC only with one. The receiving aggregator owes two credits after
 reset and one more for each ``rx_credit`` pulse from the partition, and
 delivers staged flits to the partition under the partition's local credits.
-``noc_rx_ready`` is 1 whenever the core domain is out of reset.
+A beat carries at most 7 credits for one link, and any more that are owed
+wait for a later beat. ``noc_rx_ready`` is 1 whenever the core domain is out
+of reset.
 
-Towards the partition, the aggregator is the link's peer: it grants credits
-for its six-entry receive buffer after reset, relays tokens from the NoC as
-``tx_token`` pulses, and relays the partition's ``rx_token`` pulses as owed
-tokens.
+Towards the partition, the aggregator is the link's peer. After reset it
+grants credits for its six-entry receive buffer and gives the partition's
+sender its two starting tokens itself, and it keeps the two starting tokens
+that the partition's receiver grants, because the partner's aggregator gives
+its own partition those. Later tokens from the NoC are relayed as
+``tx_token`` pulses, and later ``rx_token`` pulses from the partition become
+owed tokens. A partition can therefore report idle, and the first
+configuration can load, before any NoC beat has arrived.
 
 6.5 Layer-ready
 ---------------
@@ -469,16 +496,19 @@ register. The NoC output arbitrates by round robin over the twelve link
 numbers, and a beat also carries all returns owed to its destination. Returns
 owed to a cluster that no flit is going to leave in a return-only beat.
 
+==============================
 7. Configuration and Registers
 ==============================
 
 Configuration is written over AHB-Lite and committed by a write of COMMIT.
 The commit copies the registers into a shadow held until the core side
 acknowledges. The core side raises ``cfg_load`` for one cycle when every
-partition reports ``sts_idle`` and the aggregator is idle. ``cfg_pending`` is
-readable, and a configuration write or a commit while it is set gets an
-AHB-Lite ERROR response and changes nothing. A commit of an invalid
-configuration also gets ERROR.
+partition reports ``sts_idle`` and the aggregator is idle. The aggregator is
+idle when no flit is held in its receive buffers, staging buffers, trunk
+stations or NoC output register or arrives from the NoC, and no layer-ready
+message waits to be sent. ``cfg_pending`` is readable, and a configuration
+write or a commit while it is set gets an AHB-Lite ERROR response and changes
+nothing. A commit of an invalid configuration also gets ERROR.
 
 7.1 Register map
 ----------------
@@ -486,13 +516,13 @@ configuration also gets ERROR.
 The register block decodes ``ahb_haddr[7:0]`` as word addresses. Only word
 transfers (``ahb_hsize`` = 2) are defined. Any other size, and a write to a
 read-only or unmapped address, gets ERROR. A read of an unmapped address
-returns 0 with OKAY.
+returns 0 with OKAY. The registers are listed below.
 
 ======= ========= ====== ==========================================================
 Address Name      Access Fields
 ======= ========= ====== ==========================================================
 0x00    ID        RO     [31:0] 0x4858_0001
-0x04    CTRL      WO     [0] COMMIT, write 1 to commit; reads 0
+0x04    CTRL      WO     [0] COMMIT, write 1 to commit, reads 0
 0x08    STATUS    RO     [0] cfg_pending, [1] all idle, [2] aggregator idle,
                          [15:8] partition k idle, [23:16] partition k tag error
 0x0C    TILE      RW     [5:0] width, [13:8] height, [17:16] depth,
@@ -500,8 +530,7 @@ Address Name      Access Fields
 0x10    EDGE      RW     [4k+3:4k] tensor edges of core k: [4k] N, [4k+1] S,
                          [4k+2] W, [4k+3] E
 0x14    CLUSTER   RW     [1:0] this cluster's number
-0x20+4l ROUTE[l]  RW     l = 0 to 11: [0] live, [5:4] partner cluster,
-                         [11:8] partner link
+0x20+4l ROUTE[l]  RW     l = 0 to 11: [0] live, [5:4] partner cluster
 ======= ========= ====== ==========================================================
 
 All RW registers reset to 0. A commit is valid when depth is 1 or 2, width and
@@ -509,7 +538,289 @@ height lie between depth and 60, and groups lie between 1 and 64. STATUS is
 sampled from the core side through ``hxu_sts_cdc`` and may lag by up to 12
 fabric cycles. The tag-error bits are those of the partitions' ``sts_tag_error``.
 
+=======
 8. Size
 =======
 
-To be completed from the first synthesis.
+8.1 Cells
+---------
+
+The inbound depth moves the partition's size most. One entry across the four
+links is 4 x 145 flip-flops and its read multiplexer, about 800 cells. Depths
+4 and 5 cannot hold the halo time (section 8.4), so ``INBOUND_DEPTH`` is
+chosen from 6 and 7 only, and is 6 in the package. The flip-flops of both
+levels are estimated below.
+
+=============================================== ============ ============
+Flip-flops                                      Partition    Top
+=============================================== ============ ============
+Inbound buffers, 4 x 6 x 145                    3,480
+Link pin registers, 4 x 294                     1,176
+Edge-buffer valid bits and read stages          1,000
+Tap and merge                                   450
+Readiness and control                           750
+Aggregator receive buffers, 12 x 6 x 145                     10,440
+Aggregator staging buffers, 12 x 2 x 145                     3,480
+Trunks and stations                                          600
+NoC port                                                     500
+Registers and crossings                                      1,000
+Total                                           about 6,900  about 16,000
+=============================================== ============ ============
+
+The cell counts follow from the flip-flops and the logic around them. The
+staging buffers add a two-way multiplexer for each of their 1,740 bits to the
+7,500 other cells of the top.
+
+=========== ============ ============ ============= =========
+Level       Flip-flops   Other cells  Cells         Ceiling
+=========== ============ ============ ============= =========
+hxu_halo    6,900        19,100       26,000        52,000
+hxu_top     16,000       9,200        about 25,000  40,000
+Flat        71,200       162,000      about 233,000
+=========== ============ ============ ============= =========
+
+The top exceeds the first estimate of 16,000 cells because every cluster-edge
+link needs six receive entries to carry one flit a cycle and two staging
+entries for its end-to-end credits. The flat count is eight partitions and
+the top.
+
+8.2 Partition outline
+---------------------
+
+The outline follows from 52% utilisation. A scan flip-flop (``SDFHx1``) is
+1.35 x 0.27 um and other cells average about 0.10 um2.
+
+========================================== ==========
+Item                                       um2
+========================================== ==========
+6,900 scan flip-flops at 0.3645 um2        2,515
+19,100 other cells at 0.10 um2             1,910
+Taps, clock tree and hold buffers, 10%     443
+Eight macros, 8.36 x 33.6 um each          2,247
+Total                                      7,115
+Core area at 52%                           13,683
+Outline 128.0 x 108.0 um (400 rows)        13,824
+========================================== ==========
+
+The outline gives 51.5% at the estimate, against the 52% target. The cluster
+holds 64 macros, 17,980 um2.
+
+8.3 Field widths
+----------------
+
+The fields of sections 4 and 6.3 hold the largest values below.
+
+================================= =============== ===========
+Value                             Largest value   Field
+================================= =============== ===========
+Column or row of a 60 x 60 tile   59              6 bits
+Extended row or column, H + 3     63              6 bits
+Channel group                     63              6 bits
+Band of one channel group         120 entries     128 entries
+Link number                       11              4 bits
+Tile tokens owed on one link      2               2 bits
+Credits for one link in a beat    7               3 bits
+================================= =============== ===========
+
+Credits owed on one link can reach ``INBOUND_DEPTH + 2`` = 8, one more than a
+beat carries, and the excess waits for the next beat (section 6.4).
+Of the 256 NoC bits 237 are used.
+
+8.4 Credit round trip and halo time
+-----------------------------------
+
+The credit round trip of every link is at most six cycles. A receive buffer
+of D entries therefore sustains min(1, D/6) flits a cycle. No register stands
+between two partitions, because a station on a link would lengthen its
+round trip to eight cycles. Every cluster-edge link ends in a six-entry
+receive buffer in the aggregator, placed to keep the same six-cycle round
+trip.
+
+====== =================== =====================================
+Depth  Flits per cycle     Two-deep band of 120 flits, cycles
+====== =================== =====================================
+4      0.67                180
+5      0.83                144
+6      1.00                120
+7      1.00                120
+====== =================== =====================================
+
+The halo time bound of 135 cycles covers one inner-column core sending the
+two-deep halo of a 60 x 60 tile of one channel group. Each of its four links
+carries a band of 120 flits. A flit reaches a neighbour's line-buffer port
+3 cycles after it leaves the link register, a forwarded corner 5 cycles after,
+and the NoC port 4 cycles after. Counting the edge-buffer read before the
+first flit and the pipeline after the last, the figure is about 130 cycles
+against 135, and only depths 6 and 7 meet it.
+
+Across the NoC a link holds ``INBOUND_DEPTH + 2`` = 8 end-to-end credits, and
+sustains one flit a cycle while its end-to-end round trip through both
+aggregators and the NoC is at most 8 cycles. That round trip depends on the
+NoC and is measured, not bound.
+
+8.5 Cluster-edge drain
+----------------------
+
+The NoC port carries one flit a beat for all twelve cluster-edge links, so
+the cluster edge drains far slower than the links inside the cluster. The
+figures below count outbound flits of one two-deep 60 x 60 tile and one
+channel group. They are printed by the testbench and documented, not bound.
+
+========================================= ======= ================
+Case                                      Flits   Cycles, about
+========================================= ======= ================
+End-column core alone, outer and side     244     250
+band and 4 corner copies
+All cores, eight outer bands              960     960
+All cores, eight outer and four side      1,472   1,480
+bands and 32 corner copies
+========================================= ======= ================
+
+A corner copy on a side cluster-edge link comes from that link's vertical
+neighbours, 4 flits from each for a depth of 2.
+
+=============
+9. Floorplan
+=============
+
+9.1 Band and rows
+-----------------
+
+The cluster's central band is about 3.0:1, with four partitions in each row.
+The process and thermal monitor's keep-out (30 x 40 um, no cells, no routing
+below M6) stands on the north edge a third of the way from the west end,
+where the second north partition would stand, and the north row opens a gap
+for it. The south row lines up with north columns 1 to 3, and only column 0
+is offset, by 22 um. The coordinates below are in um and are first
+estimates.
+
+============================================== ==================== ==============
+Object                                         x                    y
+============================================== ==================== ==============
+Die                                            0 to 716             0 to 236.3
+South row S0, S1, S2, S3, each 128.0 wide      116, 256, 396, 536   0 to 108.0
+Spine                                          0 to 716             108.0 to 128.3
+North row N0, N1, N2, N3, each 128.0 wide      94, 256, 396, 536    128.3 to 236.3
+Keep-out                                       224 to 254           196.3 to 236.3
+West aggregator region, column-0 buffers       0 to 94 (north),     full height
+                                               0 to 116 (south)
+Pocket, column-1 buffers and west merge        222 to 256           128.3 to 196.3
+East column, east aggregator, NoC, AHB,        676 to 716           full height
+crossings
+============================================== ==================== ==============
+
+Channels between partitions are 12 um. The west region is as wide as it is
+because the keep-out sits a third of the way along a band whose north row
+needs room for three partitions and the east column beyond it. The 34 x 68 um
+gap below the keep-out is a top placement region (the pocket) and not a
+plain channel. The two trunks run along the spine.
+
+9.2 Partition
+-------------
+
+The eight macros stand in one row across the middle of the partition, in four
+facing pairs with a logic channel between the pins of each pair. Gaps between
+pairs are plain channels of at most 12 um. The tap, merge and readiness logic
+lie between the macro row and the core edge. The inbound buffers, link
+registers and forwarding lie between the row and the spine edge, and at the
+west and east ends for the side links.
+
+In R0 the core edge is north and the spine edge south. The pins per edge are
+counted below, with the length that they take at one pin every second track
+(M4 at 48 nm on the side edges, M5 at 48 nm on the others).
+
+=========== ================================================ ====== =========
+Edge (R0)   Ports                                            Pins   Length
+=========== ================================================ ====== =========
+North       Tap, line buffer, readiness                      303    29.1 um
+West        West link                                        294    28.2 um
+East        East link                                        294    28.2 um
+South       Spine and outer links, configuration, status,    629    60.4 um
+            clock, reset and test
+=========== ================================================ ====== =========
+
+===================
+10. Timing Budgets
+===================
+
+10.1 Clocks and ports
+---------------------
+
+One set of partition port budgets holds in all eight contexts and both
+orientations. Every partition port is registered at the pin. The top clock
+tree is budgeted at 0.20 ns of insertion to the partition clock pins. The
+budgets, and what they leave at 1.000 ns with 30 ps of setup uncertainty,
+are derived below.
+
+================================= ============ ============ ============
+Item, ns                          Core output  Core input   Link
+================================= ============ ============ ============
+Period less setup uncertainty     0.970        0.970        0.970
+Outside the block                 -0.400       -0.400
+Top clock insertion               -0.200       +0.200       0
+Inside the partitions             -0.300       -0.300       -0.700
+Left for top wire, skew and OCV   0.070        0.470        0.270
+================================= ============ ============ ============
+
+A core output launches 0.200 ns late through the top tree, while a core input
+is captured 0.200 ns late by it. A link path is launched and captured by the
+same tree, and its 0.270 ns is shared as 0.230 ns for the top wire and
+0.040 ns for skew and OCV. The NoC port has 0.550 ns outside, which leaves
+0.420 ns inside the top, and the AHB-Lite port 1.0 ns of its 2.000 ns period,
+which leaves 0.970 ns.
+
+10.2 Hold on core inputs
+------------------------
+
+The core inputs are timed with a minimum input delay of -0.20 ns at the
+partition pins. A core input may change at the clock edge at the top pin
+(its minimum input delay there is 0), and the partition captures it 0.20 ns
+later through the top tree, so the path from the top pin to the capturing flip-flop must be at least
+0.20 ns plus the 8 ps hold uncertainty. The top cannot add delay cells there,
+because the partitions reach the die edge under the core ports. The hold is
+repaired inside the partition, in area set aside for delay cells (the 10%
+allowance of section 8.2).
+
+10.3 Macros
+-----------
+
+The macro Liberty view is typical only, and sign-off derates it by 10%. The
+macro inputs need 50 ps of hold at every corner.
+
+=========
+11. Test
+=========
+
+Scan is full, and no chain mixes clocks or ends on a synchroniser's first
+stage. Each partition has four chains, and the top has one chain for each
+clock. Clock gates are ICG cells behind ``hxu_clock_gate``, with the test
+enable driven by ``scan_en`` or ``test_mode``. ``test_mode`` also bypasses
+``hxu_reset_sync``. The chains at the top's scan ports are listed below,
+with estimated lengths.
+
+============= ========== ============================================= ==============
+Port          Clock      Chain                                         Flip-flops
+============= ========== ============================================= ==============
+scan_in[3:0]  clk_core   Partition chains 0 to 3, each daisy-chained   about 13,800
+                         through n0, n1, n2, n3, s3, s2, s1, s0        each
+scan_in[4]    clk_core   Top core-clock logic                          about 15,500
+scan_in[5]    clk_fab    Top fabric-clock logic                        about 500
+============= ========== ============================================= ==============
+
+At 100 MHz the longest chain shifts in about 155 us.
+
+=======================
+12. Power and Layers
+=======================
+
+Partitions route M1 to M5 and keep their supplies on M5 or below. The top
+routes M1 to M7, and M8 and M9 carry its power mesh, which reaches the
+partitions' M5 straps through via stacks. The M5 straps cross the macros and
+reach their M4 supply pins. The keep-out blocks M1 to M5, and the top's M6
+and M7 can cross it.
+
+The static IR-drop limit of 2% per rail is shared out as 0.5% inside a
+partition and 1.5% in the top, because the drops of the two levels add. Each
+macro is taken at 3 mW, which is 24 mW for a partition and 192 mW for the
+cluster. The logic power comes from the activity of the sustained workload
+and is not yet known.

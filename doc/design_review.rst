@@ -1,0 +1,125 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Findings of the plan reviews
+.. ----------------------------------------------------------------------
+
+##########################################
+Teal-HXU Halo-Exchange Unit: Design Review
+##########################################
+
+The plan of Teal-HXU was reviewed before design work, by working concrete
+cases through it and recomputing its budgets, and the corrected plan was
+reviewed again in the same way. Each finding was shown with a failing case,
+and each is fixed in the specification. The findings are listed below with
+the fix, the testbench run (by its plusarg) or flow run that covers it, and
+the state of that run. Section numbers in the table are those of the
+specification.
+
+==== ======== ====================================== ====================================== ======================== ===========
+No.  Severity Failing case                           Fix                                    Covered by               State
+==== ======== ====================================== ====================================== ======================== ===========
+R1   High     A west tensor edge at the cluster      No traffic crosses a tensor edge. No   +test=edges, make model  Not run yet
+              side. s0 merges corner flits flagged   band is sent and no corner is flagged
+              by n0 and must forward them on a west  toward it, its link neither grants nor
+              link with no peer. No token comes, the waits for tokens, and padding fills
+              spine inbound head blocks and          the region (5.2, 5.4, 5.6).
+              rdy_valid never rises. Inside a
+              cluster the flits reach a core of
+              another tensor.
+R2   High     Four-entry aggregator buffers against  Every receive buffer, the aggregator's +test=halo, cell count   Not run yet
+              a round trip of 5 to 6 cycles carry    included, has six entries for a round  of the first synthesis
+              4/6 to 4/5 flit a cycle, and a         trip of at most six cycles, and
+              120-flit outer band takes 150 to 180   INBOUND_DEPTH is 6 or 7 only. The top
+              cycles against the bound of 135. A     estimate is corrected. The halo time
+              depth chosen by cell count could be 4  is defined on an inner-column core,
+              or 5.                                  and the cluster-edge drains are
+                                                     printed on their own (8.1, 8.4, 8.5).
+R3   High     rst_fab_n through a two-stage          rst_fab_n is the HRESETn, deasserted   +test=reset_fab          Not run yet
+              synchroniser keeps the AHB-Lite slave  synchronously by the fabric, and
+              in reset for a cycle after the master  resets the register block directly. It
+              sees it released. A write in that      reaches the core side through a
+              cycle completes OKAY and is lost.      synchroniser (3.2).
+R4   High     A core reset of one cluster while its  The cluster-edge peers share the       +test=reset_core         Not run yet
+              NoC peers run. The peers keep stale    chip's core reset, and all clusters
+              tokens, the reset cluster grants two   are reset in the same window (3.3).
+              more, and a peer's held flits are      The testbench resets its NoC peer
+              counted into the new slot of the same  model with the design.
+              parity.
+R5   High     A commit of width 30 while tile t + 1  The commit copies into a shadow held   +test=commit             Not run yet
+              is half counted at width 60. hxu_ready to the acknowledge, and cfg_load rises
+              never matches or releases early, and   only when all partitions and the
+              edge-buffer addresses shift under      aggregator are idle. cfg_pending is
+              valid entries. A second commit during  readable, and a configuration write or
+              the handshake mixes fields of two      commit while it is set gets ERROR (7).
+              writes.
+R6   High     One NoC beat carried the tokens of all A beat goes to one cluster and carries +test=noc with two peer  Not run yet
+              twelve links but went to one cluster.  only the returns owed to that          clusters
+              A token owed to the east partner rode  cluster's partner links. Owed tokens
+              a beat to the south partner. One       are kept per link, return-only beats
+              sender starved, and the other got a    exist, and link numbers map to the
+              third token and overwrote a held slot. local partner link (6.3, 6.7).
+R7   High     NoC flits for columns 0 and 1 had no   A westbound trunk with a station,      +test=noc, input to      Not run yet
+              path from the east edge, about 600 um  split from the NoC input in            every cluster-edge link
+              away, and no credit counters for those hxu_aggr_east, and per-link credit
+              partitions' inbound buffers.           counters in hxu_aggr_west (6.1).
+R8   High     A station on a spine link makes its    No register stands between two         +test=halo, flat timing  Not run yet
+              credit loop 8 cycles. Depth 6 then     partitions. Spine links cross the 20.3 of the spine links
+              gives 0.75 flit a cycle, and a band    um spine directly, and stations stand
+              takes about 170 cycles.                only on the trunks (8.4).
+R9   Medium   A corner beat reached the diagonal     Classification is decoded from the tap +test=latency            Not run yet
+              core in 12 cycles, over the bound of   register, the RAM is written at the
+              11.                                    second edge, and a corner is copied
+                                                     from the vertical neighbour's inbound
+                                                     head. Neighbour beats take 7 cycles
+                                                     and corners 9 (5.1).
+R10  High     Link budgets of 0.37 + 0.23 + 0.37 ns  The top tree is budgeted at 0.20 ns to Flat timing in all eight Not run yet
+              filled the period less uncertainty and the partition clock pins. Core ports   contexts at SS and FF
+              left nothing for skew or OCV. Core     get 0.30 ns inside the partition and
+              outputs needed a top clock insertion   link ports 0.35 ns, which leaves 0.07
+              under 0.13 ns, while the 716 um band   and 0.04 ns (10.1).
+              gives about 0.2 ns.
+R11  Medium   Registering every link pin adds 1,176  The partition is recounted at about    Utilisation script on    Not run yet
+              flip-flops against the 600 counted,    6,900 flip-flops. The outline is 128.0 the placed partition
+              and the 128.0 x 103.7 um outline       x 108.0 um and the die 716 x 236.3 um
+              reaches 54% utilisation.               (8.2, 9.1).
+R12  Medium   Below the keep-out, between N0 and N1, The gap is a top placement region, the Channel-width script on  Not run yet
+              a 34 x 68 um gap is a plain channel    pocket, which holds the column-1       the top floorplan
+              wider than 12 um.                      receive buffers and the west merge
+                                                     (9.1).
+R13  High     Clusters A and B side by side, C below End-to-end credits on each cluster-    +test=noc with full NoC  Not run yet
+              A and D below B, all NoC queues full.  edge link, backed by a two-entry       queues, +test=workload
+              A corner at the head of an outer       staging buffer per link in the
+              inbound buffer waits for a side        receiving aggregator and the
+              cluster-edge link, whose aggregator    partition's inbound buffer. The NoC
+              buffer waits for the NoC output, which input never waits for one link's
+              waits for the partner's NoC input,     partition (6.4).
+              which waits for a partition's inbound
+              credit. The shared NoC port closes the
+              cycle.
+R14  High     A cluster that starts the next layer   A layer-ready message on every live    +test=layer_order        Not run yet
+              first blocks its neighbour's           cluster-edge link after each cfg_load,
+              configuration. Its flits enter the     and one consumed per layer before the
+              partner and are counted under the old  link's flits leave (6.5).
+              configuration, the partner is never
+              idle, and cfg_load never rises.
+R15  High     Narrow tiles (width 2 or 3 at depth 2) Two forward flags, a copy to every     +test=narrow, make model Not run yet
+              need corner flits forwarded to both    side whose halo holds the position,
+              sides, and one forward flag served     and the inbound entry freed after the
+              only one.                              merge and all copies (5.2, 5.5).
+R16  High     A core reset in mid-traffic was not    Both resets are specified in mid-      +test=reset_core,        Not run yet
+              specified, and an old NoC beat         traffic. After a core reset every link +test=reset_fab
+              survived it. A stale token gives a     discards NoC fields until a beat with
+              sender three tokens for two slots.     its restart bit (3.3, 6.6). A restart
+                                                     message of a previous reset still in
+                                                     the NoC is not covered (6.6).
+R17  High     Core inputs had no hold budget, and    A minimum input delay of -0.20 ns on   Placement of hxu_halo    Not run yet
+              the top has no room to repair them,    the partition's core inputs covers the with hold repair, flat
+              because the partitions reach the die   top clock insertion. Hold is repaired  timing at FF
+              edges under the core ports.            inside the partition, in area reserved
+                                                     for delay cells (10.2).
+==== ======== ====================================== ====================================== ======================== ===========
+
+One finding was not changed. The NoC port carries one flit a beat for all
+twelve cluster-edge links, and the cluster edge drains much more slowly than
+the links inside the cluster (about 960 cycles for eight outer bands, section
+8.5). The requirements fix the port's width, and the drain is measured and
+documented rather than bound.
