@@ -8,7 +8,8 @@ Teal-HXU Halo-Exchange Unit: Design Review
 
 The plan of Teal-HXU was reviewed before design work, by working concrete
 cases through it and recomputing its budgets, and the corrected plan was
-reviewed again in the same way. Each finding was shown with a failing case,
+reviewed again in the same way, and once more after the changes to the link
+protocol across cluster edges (R18 to R26). Each finding was shown with a failing case,
 and each is fixed in the specification. The findings are listed below with
 the fix, the testbench run (by its plusarg) or flow run that covers it, and
 the state of that run. Section numbers in the table are those of the
@@ -116,6 +117,57 @@ R17  High     Core inputs had no hold budget, and    A minimum input delay of -0
               because the partitions reach the die   top clock insertion. Hold is repaired  timing at FF
               edges under the core ports.            inside the partition, in area reserved
                                                      for delay cells (10.2).
+R18  High     A side sender kept one flit count per  The sender counts per source and per   +test=workload, make     Not run yet
+              parity. A vertical neighbour that is   parity (the band, and each vertical    model
+              already at tile t+2 sends corner       head's corner), takes nothing more
+              copies of the same parity while the    from a source whose count is reached,
+              band of tile t is still leaving, so    and closes the parity when all are
+              the copies are counted into tile t,    reached (5.4).
+              the corner overflows and the band's
+              last flits never leave.
+R19  High     Every link owed credits and a restart  A link sends returns only once it has  +test=noc                Not run yet
+              after reset and sent them to its       been live at a cfg_load since the last
+              partner cluster, which resets to 0. A  core reset, and from then on whether
+              chip-edge link that is never live thus or not it is live (6.3).
+              gave a live link of cluster 0 eight
+              extra credits and a false restart.
+R20  High     The end-to-end credit was taken only   The west merge and the east            +test=noc,               Not run yet
+              at the NoC output, so a west-half flit arbitration pick only a flit whose     +test=layer_order
+              without a credit could wait at the     link holds a credit and its layer-
+              head of the eastbound trunk and block  ready, and the credit is taken there
+              the other west links. Two clusters     (6.4).
+              that forward corners to each other
+              then deadlock.
+R21  Medium   Eight end-to-end credits do not cover  Not changed. Covering the loop would   +test=halo (NoC model)   Not run yet
+              the cross-cluster credit loop, which   need about 12 x 13 x 145 more flip-
+              is at least 11 + 2L cycles for a NoC   flops in the top. The bound of 135
+              latency of L. An outer band of 120     cycles is measured with a NoC model
+              flits between two real clusters takes  that returns credits one cycle after a
+              at least 165 cycles.                   beat, and the cross-cluster rate of 8
+                                                     / (11 + 2L) flits a cycle is stated
+                                                     (8.5).
+R22  Medium   Hold repair of the core inputs at FF   The core inputs get 0.65 ns inside the Placement of hxu_halo    Not run yet
+              adds about 0.21 ns, which is about     partition. The top wire above them is
+              0.44 ns at SS, and broke the 0.30 ns   short, because the partitions reach
+              inside budget of the core inputs.      the die edge under the core ports
+                                                     (10.1).
+R23  Medium   lb_ready is registered at the pin, so  A two-entry output stage (5.6).        +test=workload (lb_ready Not run yet
+              a single output register lost a beat                                          stalls)
+              in the cycle after lb_ready fell.
+R24  Low      A partner one live layer ahead could   Layer-ready messages are counted per   +test=layer_order        Not run yet
+              send a layer-ready that a load at      link, cleared only by a core reset,
+              which the link is not live cleared,    and consumed only at a load at which
+              and the link then waited for ever.     the link is live (6.5).
+R25  Medium   A restart message of one core reset    Not changed. An epoch that survives a  None                     Not covered
+              that is still in the NoC when a second reset would need state outside the
+              reset ends is taken as the new         reset, which the design does not have.
+              restart, and the link then holds too   The case is stated as not covered
+              many credits.                          (6.6).
+R26  Medium   A commit could set tensor edges that   Such a commit gets ERROR and changes   +test=commit             Not run yet
+              disagree between neighbours, or a live nothing (7).
+              bit that disagrees with its side. No
+              padding and no traffic then fill a
+              region, and rdy_valid never rises.
 ==== ======== ====================================== ====================================== ======================== ===========
 
 One finding was not changed. The NoC port carries one flit a beat for all

@@ -81,8 +81,9 @@ derived in the specification, section 10.
 ========================== ==============================================================
 Ports                      Budget
 ========================== ==============================================================
-Core ports                 0.30 ns inside the partition, from the clock pin to an output
-                           or from an input to a register
+Core outputs               0.30 ns inside the partition, from the clock pin to an output
+Core inputs                0.65 ns inside the partition, from an input to a register,
+                           which leaves room for the hold delay below
 Core inputs, hold          Minimum input delay of -0.20 ns, which covers the top clock
                            insertion. Hold is repaired inside the partition
 Link ports                 0.35 ns inside the partition, and 0.23 ns for the top wire

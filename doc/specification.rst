@@ -297,10 +297,14 @@ sender's token order return to parity 0, in step with the tile parity
 
 A sender keeps a credit count and an open bit per parity. A token sets the open
 bit of its parity. A flit of parity p may leave only with a credit and open[p].
-The sender counts the flits of each parity that it sends, and clears open[p]
-when the tile's last flit on that link has left. That count, for one tile, is
-the band (depth x length x groups) plus depth x depth x groups for each
-vertical neighbour whose corner it forwards on that link.
+The sender counts, for each parity, the flits that it takes from each source:
+the band from its edge buffer (depth x length x groups) and, on a side link,
+the copies from each vertical head whose corner it forwards (depth x depth x
+groups each). It takes nothing more from a source whose count for the open
+tile is reached, and clears open[p] when every source's count is reached. A
+single count per parity would not do, because a vertical neighbour can
+already send tile t + 2, of the same parity, while the band of tile t is
+still leaving.
 
 A tile edge that is a tensor edge carries no traffic. Its sender sends
 nothing, its receiver expects nothing, and it grants no token on release.
@@ -326,7 +330,9 @@ dependencies form no cycle.
 
 ``hxu_merge`` takes one beat a cycle, by round robin, from the four inbound
 heads and the padding generator, and drives the line-buffer port, whose output
-register holds the beat until ``lb_ready``. The beat's extended position is
+register holds the beat until ``lb_ready``. Because ``lb_ready`` is
+registered at the pin, the output stage holds two beats (a skid buffer), so
+no beat is lost in the cycle after ``lb_ready`` falls. The beat's extended position is
 derived from the link, the header and the loaded size.
 
 In the table below i is the flit's depth index, x its position, d the loaded
@@ -432,6 +438,12 @@ Bits        Field          Meaning
 [255:237]   zero
 =========== ============== ==============================================
 
+A link sends returns (credits, tokens, restart and layer-ready) only once it
+has been live at some ``cfg_load`` since the last core reset, and from then
+on whether or not it is live, so that a link at the chip's edge sends
+nothing and returns owed when a link stops being live still reach the
+partner.
+
 Partner links are fixed by the chip's layout: the outer link of north-row
 core i (link i) meets the outer link of south-row core i (link 4 + i) of the
 cluster to the north, and the west links 8 and 9 meet the east links 10 and 11
@@ -445,7 +457,10 @@ from one layer to the next.
 6.4 End-to-end credits
 ----------------------
 
-The NoC input is never held for one link's partition. Every cluster-edge link
+The NoC input is never held for one link's partition. A flit takes its
+end-to-end credit, and needs its link's layer-ready (section 6.5), where it
+is picked by the west merge or the east arbitration, so that no flit without
+a credit ever waits on the trunk. Every cluster-edge link
 has end-to-end buffer credits, returned in NoC beats and backed, at the
 receiving cluster, by a two-entry staging buffer in the aggregator and the
 partition's own inbound buffer. The sending aggregator holds
@@ -470,9 +485,11 @@ configuration can load, before any NoC beat has arrived.
 ---------------
 
 After every ``cfg_load`` the aggregator sends one layer-ready message on each
-live cluster-edge link. After each ``cfg_load`` a link's flits are held in the
-aggregator until one layer-ready message from its partner has been received
-for the new layer, and that message is then consumed. A cluster that starts a
+live cluster-edge link. Received layer-ready messages are counted per link,
+and the count is cleared only by a core reset. After a ``cfg_load`` at which
+a link is live, its flits are held until the count is above zero, and one
+message is then consumed. A load at which the link is not live consumes
+nothing, so a partner that is one live layer ahead is never lost. A cluster that starts a
 layer first therefore cannot send flits that its partner would count under
 its previous configuration.
 
@@ -508,7 +525,14 @@ idle when no flit is held in its receive buffers, staging buffers, trunk
 stations or NoC output register or arrives from the NoC, and no layer-ready
 message waits to be sent. ``cfg_pending`` is readable, and a configuration
 write or a commit while it is set gets an AHB-Lite ERROR response and changes
-nothing. A commit of an invalid configuration also gets ERROR.
+nothing. A commit of an invalid configuration also gets ERROR. A
+configuration is invalid when its TILE fields are out of range (section
+7.1), or when its tensor edges disagree between neighbours (core k's E and
+core k + 1's W for k = 0, 1, 2, 4, 5, 6, and core i's S and core i + 4's N
+for i = 0 to 3), or when a cluster-edge link's live bit equals the tensor-edge
+bit of the side that it serves (link i and core i's N, link 4 + i and core
+4 + i's S, links 8, 9, 10 and 11 and the W of cores 0 and 4 and the E of
+cores 3 and 7).
 
 7.1 Register map
 ----------------
@@ -758,12 +782,15 @@ Item, ns                          Core output  Core input   Link
 Period less setup uncertainty     0.970        0.970        0.970
 Outside the block                 -0.400       -0.400
 Top clock insertion               -0.200       +0.200       0
-Inside the partitions             -0.300       -0.300       -0.700
-Left for top wire, skew and OCV   0.070        0.470        0.270
+Inside the partitions             -0.300       -0.650       -0.700
+Left for top wire, skew and OCV   0.070        0.120        0.270
 ================================= ============ ============ ============
 
 A core output launches 0.200 ns late through the top tree, while a core input
-is captured 0.200 ns late by it. A link path is launched and captured by the
+is captured 0.200 ns late by it. The core inputs get 0.650 ns inside the
+partition, because their hold repair (section 10.2) adds about 0.21 ns of
+delay at FF, which is about 0.44 ns at SS, and the top wire above them is
+short, since the partitions reach the die edge under the core ports. A link path is launched and captured by the
 same tree, and its 0.270 ns is shared as 0.230 ns for the top wire and
 0.040 ns for skew and OCV. The NoC port has 0.550 ns outside, which leaves
 0.420 ns inside the top, and the AHB-Lite port 1.0 ns of its 2.000 ns period,
