@@ -15,6 +15,7 @@
     "rtl/hxu_ready.sv",
     "rtl/hxu_halo.sv",
     "rtl/hxu_link_station.sv",
+    "rtl/hxu_aggr_link.sv",
     "rtl/hxu_aggr_west.sv",
     "rtl/hxu_aggr_east.sv",
     "rtl/hxu_ahb_regs.sv",

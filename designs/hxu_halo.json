@@ -32,6 +32,7 @@
     "top": "hxu_tb",
     "files": [
       "rtl/hxu_link_station.sv",
+      "rtl/hxu_aggr_link.sv",
       "rtl/hxu_aggr_west.sv",
       "rtl/hxu_aggr_east.sv",
       "rtl/hxu_ahb_regs.sv",

@@ -264,7 +264,10 @@ Address   Register   Bits       Access  Field        Meaning
 ========= ========== ========== ======= ============ ============================================
 
 A commit is valid when depth is 1 or 2, width and height lie between depth and
-60, and groups lie between 1 and 64. EDGE, CLUSTER and ROUTE are not checked.
+60, and groups lie between 1 and 64. It also needs tensor edges that agree
+between neighbours and a live bit on each cluster-edge link that is the
+inverse of its side's tensor-edge bit (the specification, section 7).
+CLUSTER and the partner clusters are not checked.
 A valid commit copies TILE, EDGE, CLUSTER and ROUTE into the shadow and sets
 ``cfg_pending``. The core side loads the shadow with a one-cycle ``cfg_load``
 once all partitions and the aggregator are idle, and ``cfg_pending`` falls
