@@ -5,7 +5,7 @@
 package hxu_pkg;
 
   // Sizing
-  localparam int INBOUND_DEPTH = 6;
+  localparam int INBOUND_DEPTH = 7;
   localparam int STAGING_DEPTH = 2;
   localparam int AGGR_DEPTH    = 6;
   localparam int E2E_CREDITS   = INBOUND_DEPTH + STAGING_DEPTH;

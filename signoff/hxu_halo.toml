@@ -6,9 +6,9 @@ include = "signoff/hxu_halo.limits.toml"
 design  = "designs/hxu_halo.json"
 
 [files]
-synth = "build/hxu_halo/synth/hxu_halo.v"
-odb   = "build/hxu_halo/final/hxu_halo.odb"
-gds   = "build/hxu_halo/final/hxu_halo.gds"
+synth = "build/hxu_halo/synth.v"
+odb   = "build/hxu_halo/final.odb"
+gds   = "build/hxu_halo/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -21,6 +21,87 @@ sdc  = ["constraints/hxu_halo.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/hxu_halo.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Core inputs get 0.65 ns inside and may change 0.20 ns before the
+# partition clock, which the top tree inserts late
+[[timing.port]]
+name      = "tap_*"
+modes     = ["func"]
+input_ns  = [-0.200, 0.350]
+output_ns = [0.0, 0.700]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+[[timing.port]]
+name      = "lb_*"
+modes     = ["func"]
+input_ns  = [-0.200, 0.350]
+output_ns = [0.0, 0.700]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+[[timing.port]]
+name      = "rdy_*"
+modes     = ["func"]
+input_ns  = [-0.200, 0.350]
+output_ns = [0.0, 0.700]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+# Links get 0.35 ns inside at both ends of the same top tree
+[[timing.port]]
+name      = "west_*"
+modes     = ["func"]
+input_ns  = [0.020, 0.650]
+output_ns = [-0.020, 0.650]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+[[timing.port]]
+name      = "east_*"
+modes     = ["func"]
+input_ns  = [0.020, 0.650]
+output_ns = [-0.020, 0.650]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+[[timing.port]]
+name      = "spine_*"
+modes     = ["func"]
+input_ns  = [0.020, 0.650]
+output_ns = [-0.020, 0.650]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+[[timing.port]]
+name      = "outer_*"
+modes     = ["func"]
+input_ns  = [0.020, 0.650]
+output_ns = [-0.020, 0.650]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+# Configuration, status, reset and test ports
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.200, 0.700]
+output_ns = [0.0, 0.700]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_groups[6]"]
+reason = "groups is used as groups - 1 in six bits, so the top bit of 64 is not needed"
 
 # ----------------------------------------------------------------------
 # Macros
