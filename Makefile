@@ -80,3 +80,11 @@ check-halo-floorplan: $(HALO)/place.odb
 
 early-halo: $(HALO)/place.odb
 	$(SIGNOFF) run signoff/hxu_halo.toml --early $(HALO)/place.odb
+
+# ----------------------------------------------------------------------
+# Protocol models (outside CI, about five minutes)
+# ----------------------------------------------------------------------
+
+.PHONY: model
+model:
+	$(MAKE) -C model model

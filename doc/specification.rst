@@ -361,7 +361,7 @@ order.
 -------------
 
 ``hxu_ready`` has two slots. Slot p holds the tile of parity p. Each slot
-counts the beats written to the line-buffer port for its eight regions (four
+counts the beats accepted at the line-buffer port for its eight regions (four
 edges and four corners), received and padded alike, against depth x length x
 groups for an edge and depth x depth x groups for a corner. ``rdy_valid[p]``
 rises when all eight are complete and stays high until ``rdy_release[p]``,
