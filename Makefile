@@ -88,3 +88,12 @@ early-halo: $(HALO)/place.odb
 .PHONY: model
 model:
 	$(MAKE) -C model model
+
+# ----------------------------------------------------------------------
+# Placed-database gate
+# ----------------------------------------------------------------------
+
+.PHONY: check-halo-placed
+check-halo-placed: $(HALO)/place.odb
+	$(HALO_ENV) DATABASE=$(HALO)/place.odb SDC="constraints/hxu_halo.func.sdc constraints/hxu_halo.shift.sdc" \
+	  $(OPENROAD) -no_init -exit scripts/check_placed.tcl

@@ -55,6 +55,9 @@ repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer,vt_swap"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Buffers from repair join the supplies here
+global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
