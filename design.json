@@ -52,6 +52,10 @@
     "top": "hxu_tb",
     "files": [
       "model/hxu_ref_pkg.sv",
+      "tb/hxu_tb_pkg.sv",
+      "tb/hxu_tb_core.sv",
+      "tb/hxu_tb_noc.sv",
+      "tb/hxu_tb_ahb.sv",
       "tb/hxu_tb.sv"
     ],
     "inc": [],

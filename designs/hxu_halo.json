@@ -40,6 +40,10 @@
       "rtl/hxu_sts_cdc.sv",
       "rtl/hxu_top.sv",
       "model/hxu_ref_pkg.sv",
+      "tb/hxu_tb_pkg.sv",
+      "tb/hxu_tb_core.sv",
+      "tb/hxu_tb_noc.sv",
+      "tb/hxu_tb_ahb.sv",
       "tb/hxu_tb.sv"
     ],
     "inc": [],

@@ -150,6 +150,15 @@ package hxu_ref_pkg;
       return link - 2;
     endfunction
 
+    // Global core at the far end of a cluster-edge link
+    static function automatic int partner_row(int link);
+      return core_row(link_core(link)) + side_row(link_side(link));
+    endfunction
+
+    static function automatic int partner_col(int link);
+      return core_col(link_core(link)) + side_col(link_side(link));
+    endfunction
+
     static function automatic bit link_live(layer_t layer, int link);
       int core;
       core = link_core(link);
