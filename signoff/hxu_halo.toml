@@ -30,7 +30,6 @@ sdc  = ["constraints/hxu_halo.shift.sdc"]
 # partition clock, which the top tree inserts late
 [[timing.port]]
 name      = "tap_*"
-modes     = ["func"]
 input_ns  = [-0.200, 0.350]
 output_ns = [0.0, 0.700]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -38,7 +37,6 @@ load_ff   = 6
 
 [[timing.port]]
 name      = "lb_*"
-modes     = ["func"]
 input_ns  = [-0.200, 0.350]
 output_ns = [0.0, 0.700]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -46,7 +44,6 @@ load_ff   = 6
 
 [[timing.port]]
 name      = "rdy_*"
-modes     = ["func"]
 input_ns  = [-0.200, 0.350]
 output_ns = [0.0, 0.700]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -55,7 +52,6 @@ load_ff   = 6
 # Links get 0.35 ns inside at both ends of the same top tree
 [[timing.port]]
 name      = "west_*"
-modes     = ["func"]
 input_ns  = [0.020, 0.650]
 output_ns = [-0.020, 0.650]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -63,7 +59,6 @@ load_ff   = 6
 
 [[timing.port]]
 name      = "east_*"
-modes     = ["func"]
 input_ns  = [0.020, 0.650]
 output_ns = [-0.020, 0.650]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -71,7 +66,6 @@ load_ff   = 6
 
 [[timing.port]]
 name      = "spine_*"
-modes     = ["func"]
 input_ns  = [0.020, 0.650]
 output_ns = [-0.020, 0.650]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -79,7 +73,6 @@ load_ff   = 6
 
 [[timing.port]]
 name      = "outer_*"
-modes     = ["func"]
 input_ns  = [0.020, 0.650]
 output_ns = [-0.020, 0.650]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -88,7 +81,6 @@ load_ff   = 6
 # Configuration, status, reset and test ports
 [[timing.port]]
 name      = "*"
-modes     = ["func"]
 input_ns  = [-0.200, 0.700]
 output_ns = [0.0, 0.700]
 driver    = "BUFx4_ASAP7_75t_R"
