@@ -13,7 +13,8 @@ export TMPDIR := /tmp
 RTL_FILES := rtl/hxu_pkg.sv $(filter-out rtl/hxu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_LIB  := flow/lib/asap7.tcl flow/lib/openroad.tcl
 
-.PHONY: synth-halo floorplan-halo place-halo abstract-halo check-halo-floorplan early-halo
+.PHONY: synth-halo floorplan-halo place-halo abstract-halo check-halo-floorplan early-halo \
+        cts-halo route-halo final-halo gds-halo signoff-halo
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -41,7 +42,11 @@ HALO_ENV   := DESIGN=hxu_halo BUILD_DIR=$(HALO)
 HALO_SYNTH_IN     := $(RTL_FILES) flow/synth.tcl flow/lib/clock_gate_map.v $(FLOW_LIB) $(HALO_SETUP)
 HALO_FLOORPLAN_IN := flow/hxu_halo/floorplan.tcl flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_PLACE_IN     := flow/hxu_halo/place.tcl flow/lib/macros.tcl flow/lib/scan.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
-HALO_ABSTRACT_IN  := flow/hxu_halo/abstract.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
+HALO_CLOCK_IN        := flow/hxu_halo/clock.tcl flow/lib/backend.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
+HALO_GLOBAL_ROUTE_IN := flow/hxu_halo/global_route.tcl flow/lib/backend.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
+HALO_ROUTE_IN        := flow/hxu_halo/route.tcl $(FLOW_LIB) $(HALO_SETUP)
+HALO_FINISH_IN       := flow/hxu_halo/finish.tcl flow/lib/backend.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
+HALO_ABSTRACT_IN     := flow/hxu_halo/abstract.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 
 $(HALO)/stamps/%: FORCE
 	$(call stamp,$(HALO_$(shell echo $* | tr a-z A-Z)_IN))
@@ -58,9 +63,53 @@ $(HALO)/place.odb: $(HALO)/floorplan.odb $(HALO)/stamps/place
 	$(HALO_ENV) $(OPENROAD) -no_init -exit flow/hxu_halo/place.tcl > $(HALO)/logs/place.log 2>&1 \
 	  || { tail -20 $(HALO)/logs/place.log; exit 1; }
 
-$(HALO)/abstract/hxu_halo.lef: $(HALO)/place.odb $(HALO)/stamps/abstract
+# One OpenROAD session a stage, each from the database of the one before
+define halo_stage
+	$(HALO_ENV) $(OPENROAD) -no_init -exit flow/hxu_halo/$(1).tcl > $(HALO)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(HALO)/logs/$(1).log; exit 1; }
+endef
+
+$(HALO)/cts.odb: $(HALO)/place.odb $(HALO)/stamps/clock
+	$(call halo_stage,clock)
+
+$(HALO)/grt.odb: $(HALO)/cts.odb $(HALO)/stamps/global_route
+	$(call halo_stage,global_route)
+
+$(HALO)/route.odb: $(HALO)/grt.odb $(HALO)/stamps/route
+	$(call halo_stage,route)
+
+$(HALO)/final.odb: $(HALO)/route.odb $(HALO)/stamps/finish
+	$(call halo_stage,finish)
+
+# ----------------------------------------------------------------------
+# Halo stream and abstract
+# ----------------------------------------------------------------------
+
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(KIT_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS  := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT  ?= klayout
+
+# KLayout reads the LEF paths of its technology file from the DEF's folder.
+# The kit has no layout for the register file, which stays an empty cell.
+$(HALO)/final.gds: $(HALO)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(HALO)/klayout.lyt --reference-dir $(HALO) --lef-files $(KIT_LEFS)
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=hxu_halo \
+	  -rd in_def=$(HALO)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(HALO)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(HALO)/logs/gds.log 2>&1 \
+	  || { tail -20 $(HALO)/logs/gds.log; rm -f $@; exit 1; }
+
+$(HALO)/reports/layout.png: $(HALO)/final.gds
+	$(KLAYOUT) -zz -r scripts/layout_png.py -rd def=$(HALO)/final.def -rd lefs="$(KIT_LEFS)" \
+	  -rd layers="M2 M3 M4 M5" -rd png=$@
+
+$(HALO)/abstract/hxu_halo.lef: $(HALO)/final.odb $(HALO)/stamps/abstract
 	@mkdir -p $(HALO)/abstract
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(HALO_ENV) CORNER=$$corner $(OPENROAD) -no_init -exit flow/hxu_halo/abstract.tcl \
 	    > $(HALO)/logs/abstract_$$corner.log 2>&1 || { tail -20 $(HALO)/logs/abstract_$$corner.log; exit 1; }; \
 	done
@@ -81,6 +130,31 @@ check-halo-floorplan: $(HALO)/place.odb
 early-halo: $(HALO)/place.odb
 	$(SIGNOFF) run signoff/hxu_halo.toml --early $(HALO)/place.odb
 
+# Views of the placed partition, for the top before the partition is routed
+$(HALO)/abstract_place/hxu_halo.lef: $(HALO)/place.odb $(HALO)/stamps/abstract
+	@mkdir -p $(HALO)/abstract_place
+	for corner in slow fast typical; do \
+	  $(HALO_ENV) ABSTRACT_STAGE=place CORNER=$$corner $(OPENROAD) -no_init -exit flow/hxu_halo/abstract.tcl \
+	    > $(HALO)/logs/abstract_place_$$corner.log 2>&1 || { tail -20 $(HALO)/logs/abstract_place_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: abstract-halo-place
+abstract-halo-place: $(HALO)/abstract_place/hxu_halo.lef
+
+cts-halo: $(HALO)/cts.odb
+	@cat $(HALO)/reports/cts.summary.txt
+
+route-halo: $(HALO)/route.odb
+	@cat $(HALO)/reports/grt.summary.txt
+
+final-halo: $(HALO)/final.odb
+	@cat $(HALO)/reports/final.summary.txt
+
+gds-halo: $(HALO)/final.gds $(HALO)/reports/layout.png
+
+signoff-halo: $(HALO)/final.gds
+	$(SIGNOFF) run signoff/hxu_halo.toml
+
 # ----------------------------------------------------------------------
 # Protocol models (outside CI, about five minutes)
 # ----------------------------------------------------------------------
@@ -97,3 +171,17 @@ model:
 check-halo-placed: $(HALO)/place.odb
 	$(HALO_ENV) DATABASE=$(HALO)/place.odb SDC="constraints/hxu_halo.func.sdc constraints/hxu_halo.shift.sdc" \
 	  $(OPENROAD) -no_init -exit scripts/check_placed.tcl
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# ----------------------------------------------------------------------
+# Cluster top
+# ----------------------------------------------------------------------
+
+include flow/hxu_top/top.mk

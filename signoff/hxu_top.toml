@@ -5,6 +5,11 @@
 include = "signoff/hxu_top.limits.toml"
 design  = "design.json"
 
+# The partition's views: the routed ones by default, those of the placed
+# partition for an early run (-D halo_views=build/hxu_halo/abstract_place)
+[vars]
+halo_views = "build/hxu_halo/abstract"
+
 [files]
 synth = "build/hxu_top/synth/hxu_top.v"
 odb   = "build/hxu_top/final/hxu_top.odb"
@@ -23,6 +28,60 @@ name = "shift"
 sdc  = ["constraints/hxu_top.shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets beyond the limits
+# ----------------------------------------------------------------------
+
+# The fabric reset is deasserted by the fabric on its clock, so it keeps
+# the AHB-Lite budget
+[[timing.port]]
+name     = "rst_fab_n"
+input_ns = [0.0, 1.000]
+
+# Scan ports keep the core ports' budget in both modes
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# The core reset is timed as a synchronous input in shift mode only, where
+# test_mode bypasses its synchroniser
+[[timing.port]]
+name     = "rst_core_n"
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+
+# Shift mode keeps the functional budgets of each interface
+[[timing.port]]
+name      = "core*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+[[timing.port]]
+name      = "noc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 6
+
+[[timing.port]]
+name    = "*"
+modes   = ["shift"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
@@ -32,9 +91,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "hxu_halo"
-lef  = "build/hxu_halo/abstract/hxu_halo.lef"
+lef  = "$halo_views/hxu_halo.lef"
 gds  = "build/hxu_halo/final/hxu_halo.gds"
-lib  = { slow = "build/hxu_halo/abstract/hxu_halo_slow.lib", fast = "build/hxu_halo/abstract/hxu_halo_fast.lib", typical = "build/hxu_halo/abstract/hxu_halo_typical.lib" }
+lib  = { slow = "$halo_views/hxu_halo_slow.lib", fast = "$halo_views/hxu_halo_fast.lib", typical = "$halo_views/hxu_halo_typical.lib" }
 
 # ----------------------------------------------------------------------
 # Clock-domain crossings

@@ -14,16 +14,35 @@ set_thread_count $thread_count
 # clock-to-output.
 read_kit_lefs
 read_kit_liberty [list $corner]
-read_db $build/place.odb
-set timing_model_view 1
-read_sdc $sdc_func
-set_kit_rc
-estimate_parasitics -placement
+# The routed views go to abstract/. Views of the placed database, with ideal
+# clocks and estimated wires, go to abstract_place/, so that the top can be
+# synthesised and checked before the partition is routed.
+set stage final
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+  set stage $::env(ABSTRACT_STAGE)
+}
+set views $build/abstract
+if {$stage ne "final"} {
+  set views $build/abstract_$stage
+}
 
-file mkdir $build/abstract
+read_db $build/$stage.odb
+set timing_model_view 1
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  read_sdc $sdc_func
+  set_kit_rc
+  estimate_parasitics -placement
+}
+
+file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $build/abstract/${design}_$corner.lib
+  $views/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 stage_runtime abstract_$corner $start

@@ -70,3 +70,44 @@ set scan_out_port scan_out
 # A chain never ends on the first stage of a synchroniser
 set sync_first_stage {*meta_q*}
 
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set min_clock_layer        M4
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_cluster_size     30
+set clock_cluster_diameter 40
+set macro_clock_buffer     BUFx12f_ASAP7_75t_L
+set gate_delay_buffer      BUFx4_ASAP7_75t_L
+set gate_skew_tolerance    10.0
+
+# ----------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------
+
+set setup_margin        10.0
+set hold_margin         10.0
+set hold_buffer_percent 20
+set hold_cells          {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+
+# Delay chains on the inputs: the cell and its delay at the fast and slow
+# corners, then hold target and setup margin before and after the tree
+set input_hold_cell   BUFx4_ASAP7_75t_SL
+set input_hold_delays {12.0 26.0}
+set input_hold_early  {40.0 60.0}
+set input_hold_late   {10.0 15.0}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_adjustment 0.25
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

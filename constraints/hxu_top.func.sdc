@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------
+# hxu_top.func.sdc    Cluster top constraints, functional mode
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_fab  -period 2000 [get_ports clk_fab]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Functional mode: scan chains and the reset bypass are off
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the reset synchroniser is in the path
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+
+# The partitions carry slow, fast and typical views, so 5% covers every
+# instance at this level. The edge RAMs inside them have a typical view
+# only and get their 10% in the partition's own constraints.
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 6 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set fab_clock  [at_mean_arrival clk_fab]
+
+# ----------------------------------------------------------------------
+# clk_core: core ports
+# ----------------------------------------------------------------------
+
+set core_inputs [get_ports {
+  core*_tap_valid
+  core*_tap_data[*]
+  core*_tap_tag[*]
+  core*_lb_ready
+  core*_rdy_release[*]
+}]
+set core_outputs [get_ports {
+  core*_tap_ready
+  core*_lb_valid
+  core*_lb_data[*]
+  core*_lb_tag[*]
+  core*_rdy_valid[*]
+}]
+
+set_input_delay  {*}$core_clock -max 400 $core_inputs
+set_input_delay  {*}$core_clock -min 0   $core_inputs
+set_output_delay {*}$core_clock -max 400 $core_outputs
+set_output_delay {*}$core_clock -min 0   $core_outputs
+
+# ----------------------------------------------------------------------
+# clk_core: NoC port
+# ----------------------------------------------------------------------
+
+set noc_inputs  [get_ports {noc_tx_ready noc_rx_valid noc_rx_data[*]}]
+set noc_outputs [get_ports {noc_tx_valid noc_tx_data[*] noc_rx_ready}]
+
+set_input_delay  {*}$core_clock -max 550 $noc_inputs
+set_input_delay  {*}$core_clock -min 0   $noc_inputs
+set_output_delay {*}$core_clock -max 550 $noc_outputs
+set_output_delay {*}$core_clock -min 0   $noc_outputs
+
+# ----------------------------------------------------------------------
+# clk_core: scan chains
+# ----------------------------------------------------------------------
+
+# The scan ports carry shift data only, which this mode never samples.
+# They keep the budget of the shift mode, so one tester timing serves both.
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+
+set_input_delay  {*}$core_clock -max 400 $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
+set_output_delay {*}$core_clock -max 400 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0   $core_scan_outputs
+
+# ----------------------------------------------------------------------
+# clk_core: reset
+# ----------------------------------------------------------------------
+
+set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+
+# rst_core_n is asynchronous and only reaches the first stage of
+# hxu_reset_sync in this mode. Its wire is held to one core period so that
+# the release arrives at the synchroniser within the cycle it is sampled.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+# No hold check on the asynchronous reset, the synchroniser resolves it
+set_false_path -hold -from [get_ports rst_core_n]
+
+# ----------------------------------------------------------------------
+# clk_fab: AHB-Lite and fabric reset
+# ----------------------------------------------------------------------
+
+set ahb_inputs [get_ports {
+  ahb_hsel
+  ahb_haddr[*]
+  ahb_htrans[*]
+  ahb_hwrite
+  ahb_hsize[*]
+  ahb_hburst[*]
+  ahb_hprot[*]
+  ahb_hwdata[*]
+  ahb_hready
+  rst_fab_n
+}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+
+set_input_delay  {*}$fab_clock -max 1000 $ahb_inputs
+set_input_delay  {*}$fab_clock -min 0    $ahb_inputs
+set_output_delay {*}$fab_clock -max 1000 $ahb_outputs
+set_output_delay {*}$fab_clock -min 0    $ahb_outputs
+
+# ----------------------------------------------------------------------
+# clk_fab: scan chain
+# ----------------------------------------------------------------------
+
+set_input_delay  {*}$fab_clock -max 1000 [get_ports {scan_in[5]}]
+set_input_delay  {*}$fab_clock -min 0    [get_ports {scan_in[5]}]
+set_output_delay {*}$fab_clock -max 1000 [get_ports {scan_out[5]}]
+set_output_delay {*}$fab_clock -min 0    [get_ports {scan_out[5]}]
+
+# ----------------------------------------------------------------------
+# Crossings between clk_core and clk_fab
+# ----------------------------------------------------------------------
+
+# Configuration reaches the core side only through the hxu_cfg_cdc
+# handshake, whose shadow is held until the acknowledge, and through
+# hxu_sync and hxu_reset_sync. The wire is held to one core period, well
+# inside the two synchroniser cycles that pass before the data is taken.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+# Hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+
+# Status reaches the fabric side only through the hxu_sts_cdc handshake
+# and hxu_sync, with the same one-period bound for the same reason.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# Hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------
+# clock.tcl    Halo partition clock tree and repair
+# ----------------------------------------------------------------------
+
+set start [clock seconds]
+set build $::env(BUILD_DIR)
+source flow/lib/asap7.tcl
+source flow/lib/openroad.tcl
+source flow/lib/backend.tcl
+source flow/hxu_halo/setup.tcl
+set_thread_count $thread_count
+
+read_kit_lefs
+read_kit_liberty {slow fast}
+read_db $build/place.odb
+read_sdc $sdc_func
+
+set_kit_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# ----------------------------------------------------------------------
+# Input hold
+# ----------------------------------------------------------------------
+
+# The core inputs may change 200 ps before the clock, so each gets a chain
+# of SLVT buffers, whose delay grows least from the fast to the slow corner.
+# Most of it goes in before the tree, which is then built on the final
+# register places, with extra margin for the tree's skew and derates.
+estimate_parasitics -placement
+delay_inputs_for_hold hold_placed $input_hold_cell {*}$input_hold_early {*}$input_hold_delays 3
+
+# ----------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------
+
+# Case analysis holds the scan enable and test mode in every mode, so the
+# placement's repair passed them by and the scan enable still drives every
+# flip-flop from its pin. They are released for a repair of their own.
+set held_ports [get_ports [list $scan_enable test_mode]]
+unset_case_analysis $held_ports
+repair_design
+set_case_analysis 0 $held_ports
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The kit's clock wire estimate (51 ohm/um) is nearly three times what the
+# tree has on M4 and M5, which would make the builder buffer far too often.
+set_wire_rc -clock -layers [list $min_clock_layer $max_route_layer]
+
+set macro_clock_pins [detach_macro_clocks {rclk wclk}]
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels -dont_use_dummy_load -repair_clock_nets
+
+attach_macro_clocks $macro_clock_pins $macro_clock_buffer SDFH*
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+delay_gated_branches SDFH* $gate_delay_buffer $gate_skew_tolerance 8
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+
+set reports $build/reports
+report_clock_skew -setup -scenes slow -digits 1 > $reports/cts.skew.txt
+report_clock_skew -hold -scenes fast -digits 1 >> $reports/cts.skew.txt
+report_clock_latency -scenes slow -digits 1 > $reports/cts.latency.txt
+report_clock_latency -scenes fast -digits 1 >> $reports/cts.latency.txt
+write_stage_summary $reports/cts.before_repair.txt {slow fast}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+delay_inputs_for_hold hold_tree $input_hold_cell {*}$input_hold_late {*}$input_hold_delays 3
+
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,vt_swap"
+
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} \
+  -digits 1 > $reports/cts.setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/cts.hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 1 > $reports/cts.hold_slow.txt
+summarize_paths $reports/cts.worst_paths.txt slow 40
+write_stage_summary $reports/cts.summary.txt {slow fast}
+report_design_area >> $reports/cts.summary.txt
+
+write_db $build/cts.odb
+stage_runtime clock $start

@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------
+# setup.tcl    Cluster top settings by flow stage
+# ----------------------------------------------------------------------
+
+set design       hxu_top
+set clock_port   clk_core
+set sdc_func     constraints/hxu_top.func.sdc
+set sdc_shift    constraints/hxu_top.shift.sdc
+set thread_count 6
+
+# The partition is read as its abstract. HALO_VIEWS points the flow at
+# another set of views with the same names.
+set halo_master hxu_halo
+set halo_views  build/hxu_halo/abstract
+if {[info exists ::env(HALO_VIEWS)]} {
+  set halo_views $::env(HALO_VIEWS)
+}
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+set clock_gate_module hxu_clock_gate
+set clock_gate_map    flow/lib/clock_gate_map.v
+
+# The top's units stay modules, so the floorplan finds their cells by
+# name. Elaboration appends the instance path to each module name.
+set kept_modules {
+  hxu_aggr_west$*
+  hxu_aggr_link$*
+  hxu_aggr_east$*
+  hxu_link_station$*
+  hxu_ahb_regs$*
+  hxu_cfg_cdc$*
+  hxu_sts_cdc$*
+}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# 877 rows of 0.27 um: 400 for each partition row, 75 for the spine and
+# one at each die edge. Those two stay outside the core, so that no supply
+# rail lies on the die edge, and the core ports reach their partition pins
+# across them. The plan's 236.3 um is no whole number of rows.
+set die_width   716.0
+set die_height  236.79
+set core_margin 0.27
+
+# North row R0 with a gap at column 1 for the keep-out. South row MX,
+# under columns 1 to 3 of the north row so that their spine links run
+# straight, which leaves column 0 offset by 22 um. Columns step by
+# 139.968 um, a whole number of 0.048 um tracks, so that every copy snaps
+# to the tracks alike and the channels stay at 11.968 um.
+set partitions {
+  u_halo_n0   94.0    128.52  R0
+  u_halo_n1  256.0    128.52  R0
+  u_halo_n2  395.968  128.52  R0
+  u_halo_n3  535.936  128.52  R0
+  u_halo_s0  116.032    0.27  MX
+  u_halo_s1  256.0      0.27  MX
+  u_halo_s2  395.968    0.27  MX
+  u_halo_s3  535.936    0.27  MX
+}
+set partition_halo 2.0
+set channel_width  12.0
+
+# Process and thermal monitor: no cells and no routing below M6
+set keepout        {224.0 196.79 254.0 236.79}
+set keepout_layers {M1 M2 M3 M4 M5}
+
+# Placement regions, one rectangle each, taking units by instance name.
+# The west aggregator ends six links (lanes 0 to 5 are links 0, 1, 4, 5,
+# 8 and 9). A partition's outer pins take the east half of its spine edge,
+# so those of column 0 (links 0 and 4) lie between x 166 and 244, over the
+# spine west of the pocket, and those of column 1 (links 1 and 5) east of
+# the pocket. The side links of n0 and s0 (8 and 9) reach the west end.
+# The west merge picks among all six lanes and returns the pick in the
+# same cycle, so it stays in the spine with the column-0 outer lanes,
+# between the west end and the pocket.
+set regions {
+  west_end {
+    box       {0.0 0.0 92.0 236.79}
+    units     {{u_aggr_west/g_link\[4\].u_link/*} {u_aggr_west/g_link\[5\].u_link/*}}
+  }
+  pocket {
+    box       {224.0 128.52 254.0 196.79}
+    units     {{u_aggr_west/g_link\[1\].u_link/*} {u_aggr_west/g_link\[3\].u_link/*}}
+  }
+  west_spine {
+    box       {114.0 110.0 254.0 126.6}
+    units     {{u_aggr_west/g_link\[0\].u_link/*} {u_aggr_west/g_link\[2\].u_link/*}}
+    rest_of   u_aggr_west/*
+  }
+  stations {
+    box       {560.0 110.0 660.0 126.6}
+    units     {u_station_east/* u_station_west/*}
+  }
+  east_column {
+    box       {666.0 0.0 716.0 236.79}
+    units     {u_aggr_east/* u_ahb_regs/* u_cfg_cdc/* u_sts_cdc/*}
+  }
+}
+
+# The east arbitration returns its ready to the eastbound station in the
+# same cycle, so both stations stand in the spine next to the east column,
+# and the long half of each trunk is a plain registered path. The east
+# column takes in the 12 um channel east of column 3, because its units
+# fill more than half of a 40 um column before repair and the clock tree.
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# Core k ports lie over partition k's pins, and reach across the row
+# outside the core to them. The rest share the east edge in bands, from
+# south to north, in um along the edge.
+set core_partitions {
+  0 u_halo_n0  1 u_halo_n1  2 u_halo_n2  3 u_halo_n3
+  4 u_halo_s0  5 u_halo_s1  6 u_halo_s2  7 u_halo_s3
+}
+set east_pin_bands {
+  {2 90}    {noc_rx_valid noc_rx_ready noc_rx_data[*]}
+  {92 118}  {clk_core rst_core_n scan_en test_mode scan_in[*] scan_out[*]}
+  {120 200} {noc_tx_valid noc_tx_ready noc_tx_data[*]}
+  {202 234} {clk_fab rst_fab_n ahb_*}
+}
+set pin_layer_ns  M5
+set pin_layer_ew  M4
+set pin_length    0.4
+
+# ----------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------
+
+set tap_distance 25
+
+# Rails and M5 straps feed the cells, M6 meets the partitions' M5 straps,
+# and M7 to M9 carry the mesh to the bumps. Width, spacing, pitch, offset.
+set grid_straps {
+  M5 {0.12  0.072 10.8 2.0}
+  M6 {0.288 0.096 5.4  1.0}
+  M7 {0.544 0.128 10.8 4.0}
+  M8 {1.6   0.4   21.6 6.0}
+  M9 {1.6   0.4   21.6 6.0}
+}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set min_route_layer    M2
+set max_route_layer    M7
+set place_density      0.60
+set scan_enable        scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+
+# The top's own chains, one per clock; chains 0 to 3 run through the
+# partitions
+set scan_chains {
+  4 clk_core
+  5 clk_fab
+}
+set sync_first_stage {*meta_q*}

@@ -1,0 +1,297 @@
+# ----------------------------------------------------------------------
+# backend.tcl    Macro clocks and stage summaries after placement
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, which clocks them
+# well before the registers. Their clock pins are taken off the net for
+# the build, and the buffers that only fed them are removed.
+proc detach_macro_clocks {pins} {
+  set block [ord::get_db_block]
+  set detached {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      $iterm disconnect
+      lappend detached $iterm
+      dict set nets [$net getName] $net
+    }
+  }
+  set removed 0
+  foreach net [dict values $nets] {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} { break }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  utl::info FLW 301 "[llength $detached] macro clock pins detached, $removed buffers removed"
+  return $detached
+}
+
+# The clock gate, if any, between a net and the clock port
+proc clock_gate_above {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  utl::error FLW 302 "clock net [$net getName] is over 32 cells from its port"
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each macro gets a clock buffer of its own, fed by the net above the leaf
+# buffer of the nearest ungated register, so that it stands at the level of
+# the register leaves.
+proc attach_macro_clocks {iterms buffer_master register_pattern} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+
+  set leaves {}
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match $register_pattern [[$inst getMaster] getName]]} { continue }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {![dict exists $gated $net]} {
+      dict set gated $net [expr {[clock_gate_above $net] ne ""}]
+    }
+    if {![dict get $gated $net]} {
+      lappend leaves [list {*}[iterm_centre $iterm] $net]
+    }
+  }
+  if {![llength $leaves]} {
+    utl::error FLW 303 "no register outside the clock gates"
+  }
+
+  set groups {}
+  foreach iterm $iterms {
+    dict lappend groups [[$iterm getInst] getName] $iterm
+  }
+
+  set index 0
+  foreach {key pins} $groups {
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [iterm_centre $iterm] px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+
+    set best ""
+    set nearest 1e18
+    foreach leaf $leaves {
+      lassign $leaf lx ly net
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $net
+      }
+    }
+
+    # The net that feeds the leaf buffer, or the leaf net itself at the root
+    set source $best
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal] && [string match *BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set source [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+
+    set name macro_clock_buffer_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block macro_clock_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 304 "$name drives [llength $pins] macro clock pins from [$source getName]"
+    incr index
+  }
+}
+
+# ----------------------------------------------------------------------
+# Summaries
+# ----------------------------------------------------------------------
+
+# Worst slack for each scene and side, and total negative slack
+proc write_stage_summary {file scenes} {
+  set handle [open $file w]
+  foreach scene $scenes {
+    foreach side {max min} label {setup hold} {
+      set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+      set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
+      puts $handle [format "%-20s %10.1f ps" wns_${label}_$scene $worst]
+    }
+  }
+  puts $handle [format "%-20s %10.1f ps" tns_setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $handle [format "%-20s %10.1f ps" tns_hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $handle
+}
+
+# ----------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# Late clock arrival at the registers, as {gate {arrival ...}}, with the
+# ungated registers under the empty name
+proc arrivals_by_gate {register_pattern} {
+  set found {}
+  set gate_of {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $register_pattern [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $gate_of $net]} {
+      dict set gate_of $net [clock_gate_above $net]
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    dict lappend found [dict get $gate_of $net] [get_property $pin arrival_max_rise]
+  }
+  return $found
+}
+
+# The tree builder hangs each clock gate on a tree of its own and balances
+# it against the register tree only coarsely, so the gated registers come
+# out early. Buffers ahead of each gate's clock pin bring the mean of its
+# registers to that of the ungated ones, one buffer a gate in each round.
+proc delay_gated_branches {register_pattern buffer_master tolerance rounds} {
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [arrivals_by_gate $register_pattern]
+    set target [mean [dict get $arrivals ""]]
+    set late {}
+    dict for {gate values} $arrivals {
+      if {$gate eq ""} { continue }
+      if {$target - [mean $values] > $tolerance} {
+        lappend late $gate
+      }
+    }
+    utl::info FLW 305 [format "round %d: ungated registers at %.1f ps, %d gates early" \
+      $round $target [llength $late]]
+    if {![llength $late]} { break }
+    foreach gate $late {
+      set pin [get_pins $gate/CLK]
+      set name [string map {/ _ \\ {} [ _ ] _ . _} $gate]_delay$round
+      insert_buffer -buffer_cell $buffer_master -load_pins $pin \
+        -buffer_name $name -net_name ${name}_net
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 306 "$inserted buffers ahead of clock gates"
+}
+
+# ----------------------------------------------------------------------
+# Input hold
+# ----------------------------------------------------------------------
+
+proc worst_port_slack {port side scene} {
+  set paths [find_timing_paths -from $port -path_delay $side -scenes $scene]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Inputs that may change before the clock get a chain of delay cells after
+# their input buffer, enough for hold at the fast corner if the slow
+# corner's setup allows it, else as many as it allows. The resizer's own
+# hold repair only downsizes the input buffers here, which spends setup
+# at the slow corner and gains little at the fast one.
+proc delay_inputs_for_hold {prefix cell hold_target setup_margin fast_delay slow_delay rounds} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    set short {}
+    foreach port [get_ports -filter "direction == input"] {
+      set hold [worst_port_slack $port min fast]
+      if {$hold eq "" || $hold >= $hold_target} { continue }
+      set setup [worst_port_slack $port max slow]
+      set wanted [expr {int(ceil(($hold_target - $hold) / $fast_delay))}]
+      set allowed [expr {int(floor(($setup - $setup_margin) / $slow_delay))}]
+      set count [expr {min($wanted, $allowed)}]
+      if {$count < $wanted} {
+        lappend short [get_full_name $port]
+      }
+      if {$count <= 0} { continue }
+
+      # Pad after the input buffer, in front of every load it has
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set net [[[$iterm getInst] getFirstOutput] getNet]
+        }
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [iterm_centre $iterm] x y
+        }
+      }
+      set base [string map {\[ _ \] _} [get_full_name $port]]
+      for {set i 0} {$i < $count} {incr i} {
+        set name ${base}_${prefix}${round}_$i
+        insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name \
+          -net_name ${name}_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      }
+      incr added $count
+    }
+    estimate_parasitics -placement
+    utl::info FLW 307 "round $round: $added delay cells, [llength $short] inputs limited by setup"
+    incr inserted $added
+    if {!$added} { break }
+  }
+  foreach port $short {
+    utl::warn FLW 308 "$port: hold [format %.1f [worst_port_slack [get_ports $port] min fast]] ps, setup [format %.1f [worst_port_slack [get_ports $port] max slow]] ps"
+  }
+  return $inserted
+}

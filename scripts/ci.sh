@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci.sh    Checks run on every landing
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# One step: a name and a command; its log goes to build/ci/NAME.log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    tail -15 "$out/$name.log"
+  fi
+}
+
+# Function: lock, design, bench and mutants at both levels
+step top_function  signoff run signoff/hxu_top.toml  --only lock,design,bench,mutants --out "$out/signoff_top"
+step halo_function signoff run signoff/hxu_halo.toml --only lock,design,bench,mutants --out "$out/signoff_halo"
+
+# Partition flow through placement, and its gates
+step halo_place     make place-halo
+step halo_placed    make check-halo-placed
+step halo_floorplan make check-halo-floorplan
+
+# Constraints before routing at both levels
+step halo_early signoff run signoff/hxu_halo.toml --early build/hxu_halo/place.odb --out "$out/early_halo"
+
+# The top, synthesised against the views of the placed partition
+views=build/hxu_halo/abstract_place
+step halo_views make abstract-halo-place
+step top_synth  make HALO_VIEWS=$views synth-top
+step top_early  signoff run signoff/hxu_top.toml -D halo_views=$views --early build/hxu_top/synth/hxu_top.v --out "$out/early_top"
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name (log $out/$name.log)"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
