@@ -15,6 +15,7 @@ module hxu_tb
   localparam int     RESET_LENGTH  = 24;
   localparam int     FIRST_ACCESS  = 12;
   localparam int     STATUS_POLLS  = 400;
+  localparam int     HALO_BOUND    = 135;
   localparam realtime FAB_HALF     = 1.0ns;
   localparam realtime FAB_OFFSET   = 0.37ns;
 
@@ -635,10 +636,11 @@ module hxu_tb
 
   // Holds every line-buffer port and the NoC port while one core taps a
   // tile, then counts from their release to the last beat of that tile
-  task automatic held_drain(int index, int core, string figure);
+  task automatic held_drain(int index, int core, string figure, int bound = 0);
     int     expected;
     int     source;
     longint release_cycle;
+    longint cycles;
     expected = hxu_ref::beats_from(layers[index], hxu_ref::core_row(core), hxu_ref::core_col(core));
     source = source_index(hxu_ref::core_row(core), hxu_ref::core_col(core));
     program_layer(index);
@@ -661,11 +663,15 @@ module hxu_tb
     release_cycle = cycle + 1;
     while (source_beats[source] < expected && cycle < release_cycle + 5000)
       @(negedge clk_core);
+    cycles = source_last[source] - release_cycle;
     if (source_beats[source] != expected)
-      fail(figure, $sformatf("%0d of %0d beats of core%0d delivered", source_beats[source], expected, core));
-    $display("FIGURE %s %0d", figure, source_last[source] - release_cycle);
-    $display("%s: %0d beats of core%0d, release at cycle %0d, last at %0d", figure, expected, core,
-             release_cycle, source_last[source]);
+      fail("drain", $sformatf("%0d of %0d beats of core%0d delivered", source_beats[source], expected, core));
+    if (bound > 0 && cycles > bound)
+      fail("drain", $sformatf("halo of core%0d took %0d cycles, bound %0d", core, cycles, bound));
+    if (figure != "")
+      $display("FIGURE %s %0d", figure, cycles);
+    $display("drain: %0d beats of core%0d, release at cycle %0d, last at %0d", expected, core, release_cycle,
+             source_last[source]);
     noc_up_hold = 1'b0;
     start_taps();
     wait_done(index);
@@ -763,7 +769,12 @@ module hxu_tb
     // Inner column, tensor shared with the north partner
     index = new_layer(60, 60, 2, 1, 1);
     add_tensor(index, -2, 1, 0, 3);
-    held_drain(index, 1, "halo_cycles");
+    held_drain(index, 1, "halo_cycles", HALO_BOUND);
+
+    // Inner column of the south row, tensor shared with the south partner
+    index = new_layer(60, 60, 2, 1, 1);
+    add_tensor(index, 0, 3, 0, 3);
+    held_drain(index, 5, "", HALO_BOUND);
   endtask
 
   // Cluster-edge drains of one two-deep 60 x 60 tile
@@ -848,6 +859,9 @@ module hxu_tb
   task automatic test_reset_core();
     int          layer_a;
     int          layer_b;
+    int          layer_c;
+    int          layer_d;
+    longint      start;
     logic [31:0] value;
     longint      release_cycle;
     use_clusters(0);
@@ -921,6 +935,41 @@ module hxu_tb
     start_taps();
     wait_done(layer_b);
     check_status(STATUS_IDLE);
+
+    // Reset with noc_tx held, so that a beat waits at the port and the
+    // outer bands wait in their edge buffers for credits
+    layer_c = new_layer(12, 10, 2, 1, 2);
+    add_tensor(layer_c, -2, 3, 0, 3);
+    program_layer(layer_c);
+    commit_layer(layer_c);
+    wait_loaded();
+    start_partners(layer_c);
+    noc_tx_mode = TX_HOLD;
+    start_taps();
+    start = core_tap_beats[0];
+    while (core_tap_beats[0] < start + 60)
+      @(negedge clk_core);
+    wait_core(40);
+    if (!noc_tx_valid)
+      fail("reset_core", "no beat waiting at noc_tx before the reset");
+    @(negedge clk_core);
+    #(0.21ns);
+    rst_core_n = 1'b0;
+    core_reset = 1'b1;
+    wait_core(RESET_LENGTH);
+    noc_tx_mode = TX_OPEN;
+    loaded_layer = -1;
+    first_layer = layer_count;
+    @(negedge clk_core);
+    #(0.13ns);
+    rst_core_n = 1'b1;
+    core_reset = 1'b0;
+    wait_core(FIRST_ACCESS);
+
+    // A new layer, with nothing left of the held one
+    layer_d = new_layer(8, 6, 2, 1, 2);
+    add_tensor(layer_d, -2, 3, 0, 3);
+    run_layer(layer_d);
   endtask
 
   // Fabric reset for a few fabric cycles. The fabric deasserts it just
@@ -1054,8 +1103,43 @@ module hxu_tb
     end
   endtask
 
+  // The cluster edge drains under random stalls at noc_tx while the
+  // partners hold their own flits, so that no return-only beat comes
+  // between the flits and the link order is that of the round robin
+  task automatic noc_order(int index);
+    longint checked;
+    longint start;
+    program_layer(index);
+    commit_layer(index);
+    wait_loaded();
+    noc_up_hold = 1'b1;
+    noc_tx_mode = TX_HOLD;
+    start_partners(index);
+    start_taps();
+    for (int core = 0; core < CORES; core++) begin
+      while (!core_tap_done[core])
+        @(negedge clk_core);
+    end
+    wait_core(300);
+    checked = noc_order_checked;
+    start = cycle;
+    noc_order_on = 1'b1;
+    noc_tx_mode = TX_RANDOM;
+    @(negedge clk_core);
+    while (u_noc.order_window() && cycle < start + 5000)
+      @(negedge clk_core);
+    noc_order_on = 1'b0;
+    noc_up_hold = 1'b0;
+    $display("noc: link order checked at %0d flits", noc_order_checked - checked);
+    if (noc_order_checked - checked < 10 * LINKS)
+      fail("noc order", $sformatf("only %0d flits in the order window", noc_order_checked - checked));
+    wait_done(index);
+    check_status(STATUS_IDLE);
+  endtask
+
   task automatic test_noc();
-    int index;
+    int     index;
+    longint stops;
     use_clusters(2);
     watchdog = 40000;
     power_on();
@@ -1074,6 +1158,22 @@ module hxu_tb
       if (noc_input[link] == 0)
         fail("noc", $sformatf("no NoC flit reached link %0d", link));
     end
+
+    // Every link saturated at the NoC port
+    index = new_layer(20, 20, 2, 1, 1);
+    add_tensor(index, -2, 3, -4, 7);
+    noc_order(index);
+
+    // Credits held back by the north partner on an open port, so that
+    // each link uses up its end-to-end credits and then waits
+    noc_tx_mode = TX_OPEN;
+    noc_credit_delay = 100;
+    stops = noc_credit_stops;
+    index = new_layer(9, 7, 2, 1, 2);
+    add_tensor(index, -2, 1, 0, 3);
+    run_layer(index);
+    if (noc_credit_stops == stops)
+      fail("noc", "no link used up its end-to-end credits");
   endtask
 
   task automatic test_commit();
@@ -1128,7 +1228,11 @@ module hxu_tb
     // A read sees the write just before it, and a busy transfer does nothing
     transfers = '{write_of(REG_EDGE, 32'h1357_9BDF), read_of(REG_EDGE), write_of(REG_EDGE, 32'h2468_ACE0),
                   read_of(REG_EDGE), write_of(REG_TILE, 32'h0102_0303, 3'd2, 1'b1), read_of(REG_TILE),
-                  write_of(REG_CTRL, 32'h1, 3'd2, 1'b1)};
+                  write_of(REG_CTRL, 32'h1, 3'd2, 1'b1), read_of(REG_TILE)};
+    ahb(transfers, responses);
+
+    // A read leaves the register as it was, whatever HWDATA holds
+    transfers = '{write_of(REG_EDGE, 32'h5A5A_5A5A), read_of(REG_TILE), read_of(REG_TILE)};
     ahb(transfers, responses);
     read_status(value);
     if (value[0])
@@ -1152,7 +1256,7 @@ module hxu_tb
     committed_layer = second;
 
     // Nothing changes while the commit is pending
-    transfers = '{write_of(REG_TILE, 32'h0102_0505), read_of(REG_TILE), write_of(REG_EDGE, 32'h1234_5678),
+    transfers = '{write_of(REG_TILE, 32'h2A02_0505), read_of(REG_TILE), write_of(REG_EDGE, 32'h1234_5678),
                   write_of(REG_CLUSTER, 32'h2), write_of(REG_ROUTE + 8'h0C, 32'h0000_0531),
                   write_of(REG_CTRL, 32'h1), write_of(REG_CTRL, 32'h0), read_of(REG_EDGE), read_of(REG_CLUSTER),
                   read_of(REG_ROUTE + 8'h0C)};

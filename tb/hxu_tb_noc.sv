@@ -21,6 +21,13 @@ module hxu_tb_noc
   // when it is pushed or popped through a variable index.
   localparam int CREDIT_RING = 16;
 
+  // Flits still to come on every live link, beyond the corner copies
+  // that a held partner keeps back, for the link order to be checked
+  localparam int ORDER_MARGIN = 12;
+
+  // The first flits after noc_tx opens were chosen while it was held
+  localparam int ORDER_SETTLE = LINKS;
+
   localparam int UP_IDLE    = 0;
   localparam int UP_WAITING = 1;
   localparam int UP_SENDING = 2;
@@ -59,6 +66,8 @@ module hxu_tb_noc
   int          up_tail[LINKS] = '{default: 0};
   logic [FLIT_W-1:0] up_flits[longint];
 
+  int order_last = -1;
+  int order_seen = 0;
   int rotate_cluster = 0;
   int rotate_link[4] = '{default: 0};
   bit rx_stale = 0;
@@ -373,6 +382,8 @@ module hxu_tb_noc
     down_credit_tail[link]++;
     if (down_flits[link] > down_granted[link])
       fail(name, $sformatf("flit %0d sent with %0d end-to-end credits granted", down_flits[link], down_granted[link]));
+    if (down_flits[link] == down_granted[link])
+      noc_credit_stops++;
     if (down_layer[link] < 0) begin
       fail(name, "flit while the partner runs no layer on this link");
       return;
@@ -415,6 +426,50 @@ module hxu_tb_noc
     end
   endtask
 
+  // Round robin over link numbers: while every live link of the first
+  // tile has flits waiting, each flit comes from the next live link
+  function automatic bit order_window();
+    layer_t layer;
+    int     core;
+    int     live;
+    live = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (down_layer[link] >= 0) begin
+        layer = layers[down_layer[link]];
+        core = hxu_ref::link_core(link);
+        if (down_release_tile[link] != 0
+            || hxu_ref::link_flits(layer, hxu_ref::core_row(core), hxu_ref::core_col(core),
+                                   hxu_ref::link_side(link)) - down_count[link][0] < ORDER_MARGIN)
+          return 1'b0;
+        live++;
+      end
+    end
+    return live > 1;
+  endfunction
+
+  function automatic void check_order(int link);
+    int expected;
+    if (!noc_order_on) begin
+      order_last = -1;
+      order_seen = 0;
+      return;
+    end
+    order_seen++;
+    if (order_seen > ORDER_SETTLE && order_window()) begin
+      expected = order_last;
+      for (int step = 0; step < LINKS; step++) begin
+        expected = (expected + 1) % LINKS;
+        if (down_layer[expected] >= 0)
+          break;
+      end
+      noc_order_checked++;
+      if (link != expected)
+        fail("noc order", $sformatf("flit of link %0d after link %0d, expected link %0d", link, order_last,
+                                    expected));
+    end
+    order_last = link;
+  endfunction
+
   task automatic take_beat(logic [NOC_W-1:0] beat);
     int    dest;
     bit    ready;
@@ -424,6 +479,8 @@ module hxu_tb_noc
     bit    flit;
     string name;
     dest = int'(beat[NOC_DEST +: CLUSTER_W]);
+    if (beat[NOC_VALID] && int'(beat[NOC_LINK +: LINK_W]) < LINKS)
+      check_order(int'(beat[NOC_LINK +: LINK_W]));
     if (beat[NOC_W-1:NOC_CREDITS + CREDIT_W * LINKS] != '0)
       fail("noc", $sformatf("beat with nonzero spare bits %h", beat[NOC_W-1:NOC_CREDITS + CREDIT_W * LINKS]));
     if (beat[NOC_SOURCE +: CLUSTER_W] != clusters.own)

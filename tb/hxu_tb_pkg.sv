@@ -121,6 +121,9 @@ package hxu_tb_pkg;
   longint           noc_last_flit = 0;
   int               ready_messages[LINKS] = '{default: 0};
   int               noc_input[LINKS] = '{default: 0};
+  bit               noc_order_on = 0;
+  longint           noc_order_checked = 0;
+  longint           noc_credit_stops = 0;
 
   function automatic bit peer_exists(int cluster);
     return cluster != int'(clusters.own)
