@@ -168,8 +168,13 @@ model:
 # ----------------------------------------------------------------------
 
 .PHONY: check-halo-placed
+# One session a mode, since each mode's SDC replaces the other's clocks and
+# case analysis. Shift mode skips the unconstrained-endpoint item, which
+# OpenSTA cannot judge behind a clock gate whose test enable is 1.
 check-halo-placed: $(HALO)/place.odb
-	$(HALO_ENV) DATABASE=$(HALO)/place.odb SDC="constraints/hxu_halo.func.sdc constraints/hxu_halo.shift.sdc" \
+	$(HALO_ENV) DATABASE=$(HALO)/place.odb SDC=constraints/hxu_halo.func.sdc \
+	  $(OPENROAD) -no_init -exit scripts/check_placed.tcl
+	$(HALO_ENV) DATABASE=$(HALO)/place.odb SDC=constraints/hxu_halo.shift.sdc SKIP_UNCONSTRAINED=1 \
 	  $(OPENROAD) -no_init -exit scripts/check_placed.tcl
 
 # ----------------------------------------------------------------------
