@@ -29,11 +29,13 @@ set_case_analysis 1 [get_ports test_mode]
 # Derates
 # ----------------------------------------------------------------------
 
-# The partitions carry slow, fast and typical views, so 5% covers every
-# instance at this level. The edge RAMs inside them have a typical view
-# only and get their 10% in the partition's own constraints.
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
+
+# A partition's timing model holds its edge RAMs, whose view is typical
+# only, so every partition takes the 10% that those macros need
+set_timing_derate -early 0.90 -cell_delay [get_cells u_halo_*]
+set_timing_derate -late  1.10 -cell_delay [get_cells u_halo_*]
 
 # ----------------------------------------------------------------------
 # Drivers and loads

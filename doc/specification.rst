@@ -572,8 +572,10 @@ fabric cycles. The tag-error bits are those of the partitions' ``sts_tag_error``
 The inbound depth moves the partition's size most. One entry across the four
 links is 4 x 145 flip-flops and its read multiplexer, about 800 cells. Depths
 4 and 5 cannot hold the halo time (section 8.4), so ``INBOUND_DEPTH`` is
-chosen from 6 and 7 only, and is 6 in the package. The flip-flops of both
-levels are estimated below.
+chosen from 6 and 7 only, whichever gives a partition nearer the planned
+26,000 cells at the first synthesis. That synthesis counted 23,618 cells at
+depth 6 and 24,515 at depth 7, so ``INBOUND_DEPTH`` is 7. The flip-flops of
+both levels were estimated as below, at depth 6.
 
 =============================================== ============ ============
 Flip-flops                                      Partition    Top
@@ -607,6 +609,20 @@ The top exceeds the first estimate of 16,000 cells because every cluster-edge
 link needs six receive entries to carry one flit a cycle and two staging
 entries for its end-to-end credits. The flat count is eight partitions and
 the top.
+
+The first synthesis gave the counts below (ASAP7 SS, scan flip-flops and
+clock gates in, macros and partitions counted as one cell each). The top's
+read multiplexers of its 72 receive entries take about 9,000 cells more than
+the estimate, which puts it just over its planned 40,000 cells without
+buffers.
+
+=========== ============ ============= ========== ============
+Level       Flip-flops   Clock gates   Buffers    Cells
+=========== ============ ============= ========== ============
+hxu_halo    7,104        28            1,556      24,515
+hxu_top     16,321       105           2,655      43,432
+Flat        73,153       329           15,103     239,544
+=========== ============ ============= ========== ============
 
 8.2 Partition outline
 ---------------------
@@ -646,7 +662,7 @@ Tile tokens owed on one link      2               2 bits
 Credits for one link in a beat    7               3 bits
 ================================= =============== ===========
 
-Credits owed on one link can reach ``INBOUND_DEPTH + 2`` = 8, one more than a
+Credits owed on one link can reach ``INBOUND_DEPTH + 2`` = 9, two more than a
 beat carries, and the excess waits for the next beat (section 6.4).
 Of the 256 NoC bits 237 are used.
 
@@ -677,9 +693,9 @@ and the NoC port 4 cycles after. Counting the edge-buffer read before the
 first flit and the pipeline after the last, the figure is about 130 cycles
 against 135, and only depths 6 and 7 meet it.
 
-Across the NoC a link holds ``INBOUND_DEPTH + 2`` = 8 end-to-end credits, and
+Across the NoC a link holds ``INBOUND_DEPTH + 2`` = 9 end-to-end credits, and
 sustains one flit a cycle while its end-to-end round trip through both
-aggregators and the NoC is at most 8 cycles. That round trip depends on the
+aggregators and the NoC is at most 9 cycles. That round trip depends on the
 NoC and is measured, not bound.
 
 8.5 Cluster-edge drain

@@ -2,9 +2,9 @@
 .. function_checks.rst    Bench, coverage and mutants at both levels
 .. ----------------------------------------------------------------------
 
-####################################
-Bench, coverage and mutants, 2 rounds
-####################################
+###########################
+Bench, coverage and mutants
+###########################
 
 The sign-off command ran the testbench, coverage and mutants on the RTL at
 both levels (``signoff run signoff/hxu_top.toml --only bench,mutants,coverage``

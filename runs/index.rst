@@ -14,10 +14,13 @@ dash marks a figure that the stage does not give.
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================
 Run                          Level    Stage        WNS ps   TNS ps    Hold ps    Overflow DRC   Area um2     Record
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================
-halo_synth_depth6            hxu_halo synthesis    -        -         -          -        -     -            :doc:`halo_first_synthesis`
-halo_synth_depth7            hxu_halo synthesis    -        -         -          -        -     -            :doc:`halo_first_synthesis`
-halo_place_depth6            hxu_halo placement    -2.6     -20.7     -200.3     -        -     45.7% util   :doc:`halo_placement`
-halo_place_depth7            hxu_halo placement    +60.0    0.0       -200.5     -        -     6,550, 48%   :doc:`halo_placement`
-function_round1              both     bench        -        -         -          -        -     -            :doc:`function_checks`
-function_round2              both     mutants      -        -         -          -        -     -            :doc:`function_checks`
+halo_synth_depth6            hxu_halo synthesis    -        -         -          -        -     -            Partition first synthesis
+halo_synth_depth7            hxu_halo synthesis    -        -         -          -        -     -            Partition first synthesis
+halo_place_depth6            hxu_halo placement    -2.6     -20.7     -200.3     -        -     45.7% util   Partition placement
+halo_place_depth7            hxu_halo placement    +60.0    0.0       -200.5     -        -     6,550, 48%   Partition placement
+function_round1              both     bench        -        -         -          -        -     -            Bench, coverage and mutants
+function_round2              both     mutants      -        -         -          -        -     -            Bench, coverage and mutants
+halo_cts                     hxu_halo clock tree   -6.7     -39.2     -149.3     -        -     -            Partition clock tree and route
+halo_grt                     hxu_halo global route -14.4    -79.9     -149.2     -        -     -            Partition clock tree and route
+top_place                    hxu_top  placement    -568.6   -128,938  -9.8       -        -     -            Top placement
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -13,9 +13,10 @@ read_kit_lefs
 read_kit_liberty {slow fast}
 read_db $build/grt.odb
 
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
 set reports $build/reports
-detailed_route -output_drc $reports/route.drc.rpt -top_routing_layer $max_route_layer \
-  -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/route.drc.rpt -drc_report_iter_step 10 -verbose 1
 
 check_antennas -report_file $reports/route.antennas.txt
 

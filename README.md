@@ -13,13 +13,17 @@ with end-to-end credits, and the AHB-Lite register block.
 ![Placed partition hxu_halo](doc/images/hxu_halo_place.png)
 
 The design is **not signed off**. Both levels are synthesised at full size
-and placed; the partition's clock tree and routing are in progress and the
-top is placed with timing not yet met (table below).
+and placed. The partition has its clock tree and global route, with hold on
+the core inputs not yet repaired; the top is placed with setup not yet met.
+No level has GDS or a whole sign-off run yet (table below and
+`signoff/pending`).
 
 ## Targets and results
 
 Figures at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, from the
-runs named (records in `runs/`), commit of this README unless stated.
+runs named in `runs/index.rst`, made on the commit that carries this README
+or its parent. Placement figures use ideal clocks. The macro Liberty view is
+typical only, so every figure that rests on it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,11 +33,15 @@ runs named (records in `runs/`), commit of this README unless stated.
 | Partition cells, plan 26,000 | 52,000 ceiling | 24,515 synthesised, 26,345 placed | halo_synth_depth7, halo_place_depth7 |
 | Top cells, plan 20,000 | 40,000 | 43,432 synthesised (40,777 without buffers) | top synthesis, `make synth-top` |
 | Partition placed WNS | about -50 ps | +60.0 ps (ideal clocks) | halo_place_depth7 |
-| Top placed WNS | about -50 ps | -579 ps | top placement, open |
+| Top placed WNS | about -50 ps | -568.6 ps, open | top_place |
+| Partition after clock tree | met | setup -6.7 ps, hold -149.3 ps at FF, open | halo_cts |
+| Partition after global route | met | setup -14.4 ps, hold -149.2 ps at FF, open | halo_grt |
 | Partition utilisation | 52% | 48% at placement | halo_place_depth7 |
 | SLVT share | at most 28% | 6.5% (partition, placed) | halo_place_depth7 |
-| Mutants (both levels) | 26 of 30, 14 of 20 | pass, 8 survivors listed | `signoff --only mutants` |
-| Coverage (both levels) | 90% lines and branches | pass | `signoff --only coverage` |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | function_round2 |
+| Mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | function_round2 |
+| Coverage, both levels | 90% lines and branches | pass | function_round1 |
+| Protocol models | no error, under 5 min | no error: 14.4 M states in 161 s, 3.4 M in 214 s | `make model` |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass at both levels | `scripts/ci.sh` |
 
 ## Building and testing
