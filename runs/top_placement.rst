@@ -55,5 +55,11 @@ check-top-floorplan`` passes its eleven items on this placement, and failed
 five of them on a copy with a buffer in the keep-out, one partition moved
 2 um and the M3 blockage removed.
 
+.. figure:: ../doc/images/hxu_top_place.png
+   :width: 100%
+
+   The placed top (cell frames black, partitions' blocks and the keep-out
+   white at the north edge), drawn by scripts/layout_png.py from its DEF.
+
 Not checked here: the clock tree, hold after the tree, and routing of the
 top.

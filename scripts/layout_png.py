@@ -24,6 +24,10 @@ while not iterator.at_end():
     name = properties.source.split("@")[0].split(".")[0].split(" ")[0]
     keep = any(properties.source.upper().startswith(layer.upper()) for layer in shown)
     properties.visible = keep
+    if properties.source.upper().startswith("OUTLINE"):
+        # Frames only, so that each cell and block shows as a box
+        properties.dither_pattern = 1
+        properties.frame_color = 0x204060
     iterator.next()
 
 view.zoom_fit()
