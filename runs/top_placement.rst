@@ -58,8 +58,8 @@ five of them on a copy with a buffer in the keep-out, one partition moved
 .. figure:: ../doc/images/hxu_top_place.png
    :width: 100%
 
-   The placed top (cell frames black, partitions' blocks and the keep-out
-   white at the north edge), drawn by scripts/layout_png.py from its DEF.
+   The placed top, drawn by scripts/layout_png.py from its DEF with every
+   cell and block as a frame.
 
 Not checked here: the clock tree, hold after the tree, and routing of the
 top.
