@@ -53,15 +53,21 @@ set_wire_rc -clock -layers [list $min_clock_layer $max_route_layer]
 
 set macro_clock_pins [detach_macro_clocks {rclk wclk}]
 
+# The builder counts the clock gates as macro sinks. Clustered across the
+# die by default, their leaf nets ran over 100 um with 140 ps slews, which
+# made the gated registers 55 ps late at the fast corner.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
   -balance_levels -dont_use_dummy_load -repair_clock_nets
 
 attach_macro_clocks $macro_clock_pins $macro_clock_buffer SDFH*
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 delay_gated_branches SDFH* $gate_delay_buffer $gate_skew_tolerance 8
+order_scan_by_leaf $scan_chains $scan_in_port $scan_out_port $sync_first_stage
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
 # Port budgets
@@ -105,7 +111,6 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $rep
 report_checks -path_delay min -scenes slow -group_path_count 10 -digits 1 > $reports/cts.hold_slow.txt
 summarize_paths $reports/cts.worst_paths.txt slow 40
 write_stage_summary $reports/cts.summary.txt {slow fast}
-report_design_area >> $reports/cts.summary.txt
 
 write_db $build/cts.odb
 stage_runtime clock $start

@@ -59,7 +59,6 @@ report_clock_skew -setup -scenes slow -digits 1 > $reports/final.skew.txt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/final.skew.txt
 summarize_paths $reports/final.worst_paths.txt slow 40
 write_stage_summary $reports/final.summary.txt {slow fast}
-report_design_area >> $reports/final.summary.txt
 report_cell_usage -file $reports/final.cells.txt
 
 stage_runtime finish $start

@@ -57,7 +57,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/grt.hold_fast.txt
 summarize_paths $reports/grt.worst_paths.txt slow 40
 write_stage_summary $reports/grt.summary.txt {slow fast}
-report_design_area >> $reports/grt.summary.txt
 
 write_db $build/grt.odb
 stage_runtime global_route $start

@@ -80,6 +80,8 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_cluster_size     30
 set clock_cluster_diameter 40
+set gate_cluster_size      4
+set gate_cluster_diameter  20
 set macro_clock_buffer     BUFx12f_ASAP7_75t_L
 set gate_delay_buffer      BUFx4_ASAP7_75t_L
 set gate_skew_tolerance    10.0
@@ -110,4 +112,8 @@ set route_adjustment 0.25
 # Finish
 # ----------------------------------------------------------------------
 
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The placer fills each gap with the flavour of its neighbours
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# backend.tcl    Macro clocks and stage summaries after placement
+# backend.tcl    Clock, hold and scan helpers after placement
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
@@ -152,7 +152,7 @@ proc attach_macro_clocks {iterms buffer_master register_pattern} {
 # Summaries
 # ----------------------------------------------------------------------
 
-# Worst slack for each scene and side, and total negative slack
+# Worst slack for each scene and side, total negative slack and area
 proc write_stage_summary {file scenes} {
   set handle [open $file w]
   foreach scene $scenes {
@@ -164,6 +164,23 @@ proc write_stage_summary {file scenes} {
   }
   puts $handle [format "%-20s %10.1f ps" tns_setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $handle [format "%-20s %10.1f ps" tns_hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+  # Cells and macros without fill, against the core
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} { continue }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    incr count
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+  puts $handle [format "%-20s %10d" instances $count]
+  puts $handle [format "%-20s %10.1f um2" cell_area $area]
+  puts $handle [format "%-20s %10.1f %%" utilisation [expr {100.0 * $area / $core_area}]]
   close $handle
 }
 
@@ -270,10 +287,6 @@ proc delay_inputs_for_hold {prefix cell hold_target setup_margin fast_delay slow
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
           lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
           lassign [iterm_centre $iterm] x y
         }
       }
@@ -294,4 +307,94 @@ proc delay_inputs_for_hold {prefix cell hold_target setup_margin fast_delay slow
     utl::warn FLW 308 "$port: hold [format %.1f [worst_port_slack [get_ports $port] min fast]] ps, setup [format %.1f [worst_port_slack [get_ports $port] max slow]] ps"
   }
   return $inserted
+}
+
+# ----------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------
+
+# The SI pin that a net reaches, directly or behind buffers
+proc scan_successor {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth < 64} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set found [scan_successor [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# The buffer input that carries a chain's last flop to its scan output
+proc scan_output_input {net port depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set next [[$inst getFirstOutput] getNet]
+    foreach bterm [$next getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return $iterm
+      }
+    }
+    if {$depth < 8} {
+      set found [scan_output_input $next $port [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# Flops stitched by place alone step between clock branches, and each step
+# needs hold buffers. Each chain keeps its flops and its ends, and takes
+# them leaf by leaf, the leaves in the order of their first flop.
+proc order_scan_by_leaf {chains scan_in scan_out avoid_last} {
+  set block [ord::get_db_block]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set head_net [[$block findBTerm "${scan_in}\[$chain\]"] getNet]
+    set members {}
+    set seen {}
+    set inst [scan_successor $head_net 0]
+    set first_source [[$inst findITerm SI] getNet]
+    while {$inst ne "" && ![dict exists $seen $inst]} {
+      dict set seen $inst 1
+      lappend members $inst
+      set inst [scan_successor [[$inst findITerm QN] getNet] 0]
+    }
+    set port "${scan_out}\[$chain\]"
+    set tail [scan_output_input [[[lindex $members end] findITerm QN] getNet] $port 0]
+    if {$tail eq ""} {
+      utl::error FLW 309 "chain $chain does not reach $port"
+    }
+
+    set groups {}
+    foreach inst $members {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set ordered [concat {*}[dict values $groups]]
+    if {[string match $avoid_last [[lindex $ordered end] getName]]} {
+      set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
+    }
+
+    set source $first_source
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $source
+      set source [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $source
+    utl::info FLW 310 "chain $chain: [llength $ordered] flops on [dict size $groups] clock leaves"
+  }
 }
