@@ -21,7 +21,7 @@ HALO_RTL  := $(filter-out $(TOP_UNITS),$(RTL_FILES))
 FLOW_LIB  := flow/lib/asap7.tcl flow/lib/openroad.tcl
 
 .PHONY: synth-halo floorplan-halo place-halo abstract-halo check-halo-floorplan early-halo \
-        cts-halo route-halo final-halo gds-halo signoff-halo
+        cts-halo route-halo eco-halo final-halo gds-halo signoff-halo
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -53,6 +53,7 @@ HALO_STAGE           := flow/hxu_halo/stage.tcl flow/lib/backend.tcl
 HALO_CLOCK_IN        := flow/hxu_halo/clock.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_GLOBAL_ROUTE_IN := flow/hxu_halo/global_route.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_ROUTE_IN        := flow/hxu_halo/route.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP)
+HALO_ECO_IN          := flow/hxu_halo/eco.tcl flow/lib/eco.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_FINISH_IN       := flow/hxu_halo/finish.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_ABSTRACT_IN     := flow/hxu_halo/abstract.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 
@@ -86,7 +87,12 @@ $(HALO)/grt.odb: $(HALO)/cts.odb $(HALO)/stamps/global_route
 $(HALO)/route.odb: $(HALO)/grt.odb $(HALO)/stamps/route
 	$(call halo_stage,route)
 
-$(HALO)/final.odb: $(HALO)/route.odb $(HALO)/stamps/finish
+# Timing, slew and DRC repair on the routed block, whose database is
+# written only when no violation is left
+$(HALO)/eco.odb: $(HALO)/route.odb $(HALO)/stamps/eco
+	$(call halo_stage,eco)
+
+$(HALO)/final.odb: $(HALO)/eco.odb $(HALO)/stamps/finish
 	$(call halo_stage,finish)
 
 # ----------------------------------------------------------------------
@@ -154,6 +160,9 @@ cts-halo: $(HALO)/cts.odb
 
 route-halo: $(HALO)/route.odb
 	@cat $(HALO)/reports/grt.summary.txt
+
+eco-halo: $(HALO)/eco.odb
+	@cat $(HALO)/reports/eco.before_after.txt
 
 final-halo: $(HALO)/final.odb
 	@cat $(HALO)/reports/final.summary.txt

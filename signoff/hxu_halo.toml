@@ -5,10 +5,14 @@
 include = "signoff/hxu_halo.limits.toml"
 design  = "designs/hxu_halo.json"
 
+# The build folder, which a trial run may point elsewhere (-D build=...)
+[vars]
+build = "build/hxu_halo"
+
 [files]
-synth = "build/hxu_halo/synth.v"
-odb   = "build/hxu_halo/final.odb"
-gds   = "build/hxu_halo/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -157,8 +157,14 @@ proc write_stage_summary {file scenes} {
   set handle [open $file w]
   foreach scene $scenes {
     foreach side {max min} label {setup hold} {
-      set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-      set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
+      # One path a group, so the worst is the least over the groups
+      set worst INF
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "INF" || $slack < $worst} {
+          set worst $slack
+        }
+      }
       puts $handle [format "%-20s %10.1f ps" wns_${label}_$scene $worst]
     }
   }
@@ -439,8 +445,18 @@ proc scan_output_input {net port depth} {
 # needs hold buffers. Each chain keeps its flops and its ends, and takes
 # them leaf by leaf, the leaves in the order of their first flop.
 proc order_scan_by_leaf {chains scan_in scan_out avoid_last} {
-  set block [ord::get_db_block]
+  set indices {}
   for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend indices $chain
+  }
+  order_scan_chains_by_leaf $indices $scan_in $scan_out $avoid_last
+}
+
+# The same for chains given by their index, whose last flop may drive
+# the port itself
+proc order_scan_chains_by_leaf {chains scan_in scan_out avoid_last} {
+  set block [ord::get_db_block]
+  foreach chain $chains {
     set head_net [[$block findBTerm "${scan_in}\[$chain\]"] getNet]
     set members {}
     set seen {}
@@ -451,8 +467,14 @@ proc order_scan_by_leaf {chains scan_in scan_out avoid_last} {
       lappend members $inst
       set inst [scan_successor [[$inst findITerm QN] getNet] 0]
     }
+
+    # The chain ends on a buffer ahead of the port, or on the port itself
     set port "${scan_out}\[$chain\]"
-    set tail [scan_output_input [[[lindex $members end] findITerm QN] getNet] $port 0]
+    set last_net [[[lindex $members end] findITerm QN] getNet]
+    set tail [scan_output_input $last_net $port 0]
+    if {$tail eq "" && [[$block findBTerm $port] getNet] eq $last_net} {
+      set tail [$block findBTerm $port]
+    }
     if {$tail eq ""} {
       utl::error FLW 309 "chain $chain does not reach $port"
     }

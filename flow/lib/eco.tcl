@@ -1,0 +1,501 @@
+# ----------------------------------------------------------------------
+# eco.tcl    Helpers for timing and DRC rounds on a routed block
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Routed parasitics
+# ----------------------------------------------------------------------
+
+# Extraction orders every wire and drops the router's patches, which the
+# database must keep. Each wire is copied to its net's global wire first
+# and put back afterwards, and the extracted RC network is removed.
+proc extract_keeping_wires {rules spef} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set kept [odb::dbWire_create $net 1]
+    $kept append $wire
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+
+  foreach net [$block getNets] {
+    set kept [$net getGlobalWire]
+    if {$kept eq "NULL"} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net 0]
+    $wire append $kept
+    odb::dbWire_destroy $kept
+    $net setWireOrdered 0
+  }
+  $block destroyParasitics [$block getNets]
+}
+
+# ----------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------
+
+# Worst slack over the path groups of one scene, and total negative slack
+proc scene_slack {scene side} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 401 "no $side path in scene $scene"
+  }
+  set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+  return [list $worst $total]
+}
+
+# ----------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------
+
+# The resizer can leave endpoints under the hold margin (RSZ-0064), most
+# of them behind input ports. Each gets delay cells in front of its pin, as
+# many as its setup slack at the slow corner allows. Every slack is read
+# before the first insertion, since an edit leaves the found paths stale.
+proc mend_hold_endpoints {cell fast_delay slow_delay hold_margin setup_margin rounds} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  set short {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set wanted {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -slack_max $hold_margin] {
+      dict set wanted [get_property $path endpoint] \
+        [expr {int(ceil(($hold_margin - [get_property $path slack]) / $fast_delay))}]
+    }
+    set counts {}
+    set short {}
+    dict for {pin count} $wanted {
+      if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+        lappend short [get_full_name $pin]
+        continue
+      }
+      set setup_paths [find_timing_paths -to $pin -path_delay max -scenes slow]
+      if {[llength $setup_paths]} {
+        set allowed [expr {int(floor(([get_property [lindex $setup_paths 0] slack] - $setup_margin) / $slow_delay))}]
+        if {$allowed < $count} {
+          lappend short [get_full_name $pin]
+          set count $allowed
+        }
+      }
+      if {$count > 0} {
+        dict set counts $pin $count
+      }
+    }
+
+    set added 0
+    dict for {pin count} $counts {
+      lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
+      set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer eco_hold_${round}_$added
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer \
+          -net_name ${buffer}_net -location $location
+        incr added
+      }
+    }
+    utl::info FLW 423 "hold round $round: $added delay cells, [llength $short] endpoints limited by setup"
+    incr inserted $added
+    if {!$added} { break }
+  }
+  foreach name $short {
+    utl::warn FLW 424 "$name: hold not mended within the setup margin"
+  }
+  return $inserted
+}
+
+# ----------------------------------------------------------------------
+# Router reports
+# ----------------------------------------------------------------------
+
+# The violations of a detailed-route report, each a dict of type, sources
+# ({kind name} pairs), layer and line. A line outside the report's grammar
+# stops the stage, since a skipped line could hide a violation.
+proc read_drc_report {file} {
+  if {![file readable $file]} {
+    utl::error FLW 402 "DRC report $file is missing"
+  }
+  set handle [open $file r]
+  set lines [split [read -nonewline $handle] \n]
+  close $handle
+
+  set number   0
+  set bbox     {\(\s*-?[0-9.]+,\s*-?[0-9.]+\s*\)}
+  set violations {}
+  set state    type
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq ""} {
+      if {$state ne "type"} {
+        utl::error FLW 403 "$file:$number: blank line inside a violation"
+      }
+      continue
+    }
+    switch $state {
+      type {
+        if {![regexp {^\s*violation type: (\S.*)$} $line -> type]} {
+          utl::error FLW 404 "$file:$number: expected a violation type: $line"
+        }
+        set violation [dict create type [string trim $type] line $number]
+        set state srcs
+      }
+      srcs {
+        if {![regexp {^\s*srcs:(.*)$} $line -> text]} {
+          utl::error FLW 405 "$file:$number: expected srcs: $line"
+        }
+        set sources {}
+        foreach token [regexp -all -inline {\S+} $text] {
+          if {![regexp {^(net|inst|iterm|bterm|obstruction):(.*)$} $token -> kind name]} {
+            utl::error FLW 406 "$file:$number: unknown source $token"
+          }
+          if {$kind ne "obstruction" && $name eq ""} {
+            utl::error FLW 407 "$file:$number: source $token has no name"
+          }
+          lappend sources [list $kind $name]
+        }
+        dict set violation sources $sources
+        set state bbox
+      }
+      bbox {
+        if {[regexp {^\s*(comment|congestion information): } $line]} {
+          continue
+        }
+        if {![regexp "^\\s*bbox = $bbox\\s*-\\s*$bbox on Layer (\\S+)\\s*\$" $line -> layer]} {
+          utl::error FLW 408 "$file:$number: expected a bbox: $line"
+        }
+        dict set violation layer $layer
+        lappend violations $violation
+        set state type
+      }
+    }
+  }
+  if {$state ne "type"} {
+    utl::error FLW 409 "$file: report ends inside a violation"
+  }
+  return $violations
+}
+
+# The signal nets that a violation names, directly or through a pin
+proc violation_nets {violations} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach violation $violations {
+    foreach source [dict get $violation sources] {
+      lassign $source kind name
+      set net NULL
+      switch $kind {
+        net {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            utl::error FLW 410 "violation at line [dict get $violation line] names an unknown net $name"
+          }
+        }
+        iterm {
+          set net [[iterm_by_name $name] getNet]
+        }
+        bterm {
+          set bterm [$block findBTerm $name]
+          if {$bterm eq "NULL"} {
+            utl::error FLW 411 "violation at line [dict get $violation line] names an unknown port $name"
+          }
+          set net [$bterm getNet]
+        }
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc iterm_by_name {name} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin]} {
+    utl::error FLW 412 "pin name $name has no instance part"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 413 "pin $name: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 414 "pin $name: $inst_name has no pin $pin"
+  }
+  return $iterm
+}
+
+# Nets of the pins that the router found no access point for (DRT-1231)
+proc access_point_nets {log} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $log \n] {
+    if {![string match *DRT-1231* $line]} { continue }
+    if {![regexp {DRT-1231\]\s+Pin (\S+) does not have access point} $line -> pin]} {
+      utl::error FLW 415 "unparsed access point error: $line"
+    }
+    if {[regexp {^PIN/(.+)$} $pin -> port]} {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 416 "access point error on unknown port $port"
+      }
+      set net [$bterm getNet]
+    } else {
+      set net [[iterm_by_name $pin] getNet]
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# ----------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------
+
+# Returns the names of the nets whose wires were removed
+proc destroy_wires {nets} {
+  set names {}
+  foreach net $nets {
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+# ----------------------------------------------------------------------
+# Netlist snapshot
+# ----------------------------------------------------------------------
+
+# Master, place and orientation of every instance, and the pins of every
+# signal net, to find what the repair changed
+proc take_snapshot {} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return [dict create insts $insts nets $nets]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins PIN/[$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Two masters with the same outline and pin shapes, such as threshold
+# flavours of one cell, need no new routing when swapped
+proc same_footprint {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box $side] != [$other_box $side]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Instances added since the snapshot, and those whose master changed
+# outline or pins
+proc changed_insts {snapshot} {
+  set db [ord::get_db]
+  set added {}
+  set resized {}
+  dict for {name record} [dict get $snapshot insts] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set master [$inst getMaster]
+    set old [lindex $record 0]
+    if {[$master getName] ne $old && ![same_footprint [$db findMaster $old] $master]} {
+      lappend resized $inst
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $snapshot insts [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  return [list $added $resized]
+}
+
+# ----------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------
+
+# Drive strengths of the clock tree's buffers and gates, weakest first
+set clock_driver_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+}
+
+# The next stronger cell of a master's ladder with the same threshold
+# voltage, or "" at the top of its ladder
+proc stronger_master {name} {
+  global clock_driver_ladders
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $name -> base flavour]} {
+    return ""
+  }
+  foreach ladder $clock_driver_ladders {
+    set index [lsearch -exact $ladder $base]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [lindex $ladder [expr {$index + 1}]]$flavour
+    }
+  }
+  return ""
+}
+
+# Register clock pins whose slew is over the limit (ps) get their net's
+# driver one size stronger, for up to the given rounds. The extracted
+# parasitics stay on the nets, so no estimate replaces them between
+# rounds. Returns the number of drivers resized.
+proc upsize_clock_drivers {limit rounds} {
+  set resized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max_rise]
+      if {$slew eq "" || $slew <= $limit} { continue }
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      set master [stronger_master [get_name [get_lib_cells -of_objects $cell]]]
+      if {$master eq ""} {
+        utl::warn FLW 430 "clock driver $name is at the top of its ladder"
+        continue
+      }
+      replace_cell $cell $master
+      incr count
+    }
+    utl::info FLW 431 "clock slew round $round: $count drivers made stronger"
+    incr resized $count
+    if {!$count} { break }
+  }
+  return $resized
+}
+
+# ----------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------
+
+# Every placed cell that is neither new nor resized is locked, so that only
+# the repair's own cells move. They are set PLACED again afterwards.
+proc legalise_changed {movable} {
+  set free {}
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $free [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+
+  detailed_placement
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets that gained or lost a pin, are new, or touch a cell that moved or
+# changed its pins
+proc changed_nets {snapshot} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set name [$net getName]
+    if {![dict exists $snapshot nets $name] || [dict get $snapshot nets $name] ne [net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+
+  set db [ord::get_db]
+  dict for {name record} [dict get $snapshot insts] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    lassign $record master location orient
+    set moved [expr {[$inst getLocation] ne $location || [$inst getOrient] ne $orient}]
+    if {!$moved && ([$inst getMaster] eq [$db findMaster $master] \
+        || [same_footprint [$db findMaster $master] [$inst getMaster]])} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+# Detailed route into a fresh report. A pin without an access point
+# (DRT-1231) stops the router, often on a net that the edit never touched.
+# Those nets lose their wires and the route is run again.
+proc route_with_access_retry {report retries} {
+  set rerouted {}
+  for {set attempt 0} {$attempt <= $retries} {incr attempt} {
+    file delete -force $report
+    set failed [catch {tee -variable log [list detailed_route -output_drc $report -verbose 1]} message]
+    if {!$failed} {
+      return $rerouted
+    }
+    set nets [access_point_nets $log]
+    if {![llength $nets]} {
+      utl::error FLW 417 "detailed route failed: $message"
+    }
+    set names [destroy_wires $nets]
+    utl::warn FLW 418 "no access point on [llength $names] nets, routing again: [join $names { }]"
+    lappend rerouted {*}$names
+  }
+  utl::error FLW 419 "detailed route still finds pins without access after $retries retries"
+}
