@@ -2,18 +2,21 @@
 # hxu_top.toml    Cluster top sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/hxu_top.limits.toml"
+include = ["signoff/hxu_top.limits.toml", "signoff/hxu_top.bumps.toml"]
 design  = "design.json"
 
 # The partition's views: the routed ones by default, those of the placed
 # partition for an early run (-D halo_views=build/hxu_halo/abstract_place)
+# Build folders, which a trial run may point elsewhere (-D top=...)
 [vars]
 halo_views = "build/hxu_halo/abstract"
+halo       = "build/hxu_halo"
+top        = "build/hxu_top"
 
 [files]
-synth = "build/hxu_top/synth/hxu_top.v"
-odb   = "build/hxu_top/final/hxu_top.odb"
-gds   = "build/hxu_top/final/hxu_top.gds"
+synth = "$top/synth/hxu_top.v"
+odb   = "$top/final/hxu_top.odb"
+gds   = "$top/final/hxu_top.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -92,7 +95,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "hxu_halo"
 lef  = "$halo_views/hxu_halo.lef"
-gds  = "build/hxu_halo/final.gds"
+gds  = "$halo/final.gds"
 lib  = { slow = "$halo_views/hxu_halo_slow.lib", fast = "$halo_views/hxu_halo_fast.lib", typical = "$halo_views/hxu_halo_typical.lib" }
 
 # ----------------------------------------------------------------------

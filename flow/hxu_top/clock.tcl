@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/hxu_top/stage.tcl
+source flow/lib/clock_tree.tcl
 read_stage $build/place.odb $sdc_func $halo_files
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
@@ -22,34 +23,182 @@ absorb_into_regions
 detailed_placement -max_displacement {80 70}
 
 # ----------------------------------------------------------------------
+# Trunk and taps
+# ----------------------------------------------------------------------
+
+# The tree builder roots its tree in the middle of the sinks, 330 um west
+# of the port, and pads every branch to the longest, which left the
+# partition pins near 500 ps and the registers near 800. The trunks run
+# from the port along the spine instead.
+set block [ord::get_db_block]
+set partition_pins [detach_macro_clocks [list $clock_port]]
+set port_net [[$block findBTerm $clock_port] getNet]
+set register_loads [clock_loads_by_region $port_net {}]
+
+set branch_nets [dict create $clock_port $port_net]
+set register_nodes {}
+foreach {name source points} $clock_branches {
+  dict set branch_nets $name [build_clock_branch $name [dict get $branch_nets $source] $clock_trunk_buffer $points]
+  set branch_end($name) [lindex $points end]
+  if {[string match register_* $name]} {
+    set index 0
+    foreach point $points {
+      lappend register_nodes [list {*}$point [[[$block findInst ${name}_$index] findITerm Y] getNet]]
+      incr index
+    }
+  }
+}
+
+# The branch whose last repeater lies nearest to x
+proc nearest_branch {branches x} {
+  global branch_end
+  set nearest ""
+  foreach branch $branches {
+    set distance [expr {abs([lindex $branch_end($branch) 0] - $x)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $branch
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
+set partition_taps {}
+foreach pair $partition_clock_pairs {
+  set pins {}
+  foreach iterm $partition_pins {
+    if {[[$iterm getInst] getName] in $pair} {
+      lappend pins $iterm
+    }
+  }
+  set x [lindex [iterms_centre $pins] 0]
+  set branch [nearest_branch $partition_branches $x]
+  set tap [attach_clock_tap [dict get $branch_nets $branch] clock_tap_[lindex $pair 0] \
+    $partition_tap_buffer $x [lindex $branch_end($branch) 1] $pins]
+  lappend partition_taps [$tap getName]
+}
+
+# Clock gates and plain registers take separate taps, so that either can
+# be padded to meet the other. A region's taps hang on the repeater of the
+# register tree nearest to its loads, so that the east column, beside the
+# port, does not wait for the far ends and needs padding only.
+set register_taps {}
+dict for {key iterms} $register_loads {
+  lassign $key region kind
+  lassign [iterms_centre $iterms] x y
+  set nearest ""
+  foreach node $register_nodes {
+    lassign $node node_x node_y net
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $node
+      set best $distance
+    }
+  }
+  lassign $nearest node_x node_y net
+  set tap [attach_clock_tap $net clock_tap_${region}_$kind $register_tap_buffer $x $node_y $iterms]
+  lappend register_taps [$tap getName]
+}
+
+# ----------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------
 
-set_wire_rc -clock -layers [list $min_clock_layer $max_route_layer]
+lassign $clock_wire_rc h_resistance h_capacitance v_resistance v_capacitance
+set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance \
+  -v_resistance $v_resistance -v_capacitance $v_capacitance
 
-# Each partition's clock pin counts with the insertion that its view
-# gives, so its registers meet the top's near the same time
+set tree_nets [list clk_fab]
+foreach name $register_taps {
+  lappend tree_nets ${name}_net
+}
+foreach net [gated_clock_nets] {
+  lappend tree_nets [$net getName]
+}
+
+# Without -repair_clock_nets: its wire repair split the trunk segments,
+# which are long by design
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -clk_nets [join $tree_nets] \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels -dont_use_dummy_load -repair_clock_nets
+  -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
+  -dont_use_dummy_load
 
 absorb_into_regions
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# Tap delays
+# ----------------------------------------------------------------------
+
+# Partitions meet the farthest column. Top registers meet the partitions'
+# registers, which their views put behind the clock pin, unless a region
+# arrives later still.
+set reports $build/reports
+file delete $reports/cts.clock_taps.txt
+report_clock_drivers $reports/cts.clock_taps.txt "Partition taps before padding" $partition_taps
+report_clock_drivers $reports/cts.clock_taps.txt "Register taps before padding" $register_taps
+
+set partition_arrival [latest_mean_arrival $partition_taps]
+pad_clock_drivers $partition_taps $partition_arrival $clock_pad_tolerance $clock_pad_buffer $clock_pad_step 4
+
+# A region that arrives later still is left as it is rather than delaying
+# every other register behind it, since the partition pins' own insertion
+# budget leaves no room to move the partitions later
+set partition_insertion [liberty_clock_insertion $halo_views/${halo_master}_slow.lib $clock_port]
+set register_arrival [expr {$partition_arrival + $partition_insertion}]
+set latest_region [latest_mean_arrival $register_taps]
+utl::info FLW 320 [format "partition pins at %.1f ps, their registers at %.1f ps, latest region at %.1f ps" \
+  $partition_arrival $register_arrival $latest_region]
+
+pad_clock_drivers $register_taps $register_arrival $clock_pad_tolerance $clock_pad_buffer $clock_pad_step 4
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]
+      && [get_name [get_property [get_pins [$inst getName]/CLK] clocks]] eq $clock_port} {
+    lappend gates [$inst getName]
+  }
+}
+pad_clock_drivers $gates $register_arrival $clock_pad_tolerance $clock_pad_buffer $clock_pad_step 4
+
+# Inner clock nets
+create_ndr -name clock_inner -width [list $clock_ndr_layers *2] -spacing [list $clock_ndr_layers *2]
+set clock_ndr [$block findNonDefaultRule clock_inner]
+set inner_nets [inner_clock_nets]
+foreach net $inner_nets {
+  $net setNonDefaultRule $clock_ndr
+}
+utl::info FLW 321 "[llength $inner_nets] inner clock nets take rule clock_inner"
+
+absorb_into_regions
+detailed_placement -max_displacement {80 70}
+
+# Chains stitched by place step between clock leaves, and each step needs
+# hold buffers
+order_scan_chains_by_leaf [dict keys $scan_chains] $scan_in_port $scan_out_port $sync_first_stage
+
+# ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------
 
+# The budgets count from the mean arrival of the finished tree
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 
-set reports $build/reports
+# ----------------------------------------------------------------------
+# Clock reports
+# ----------------------------------------------------------------------
+
+report_clock_drivers $reports/cts.clock_taps.txt "Partition taps" $partition_taps
+report_clock_drivers $reports/cts.clock_taps.txt "Register taps" $register_taps
+report_clock_drivers $reports/cts.clock_taps.txt "Clock gates" $gates
 report_clock_skew -setup -scenes slow -digits 1 > $reports/cts.skew.txt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/cts.skew.txt
 report_clock_latency -scenes slow -digits 1 > $reports/cts.latency.txt
+report_clock_latency -scenes fast -digits 1 >> $reports/cts.latency.txt
 report_partition_clocks $reports/cts.partition_clocks.txt $clock_port
 write_stage_summary $reports/cts.before_repair.txt {slow fast}
 
@@ -59,8 +208,13 @@ write_stage_summary $reports/cts.before_repair.txt {slow fast}
 
 repair_setup_and_hold
 
-absorb_into_regions
-detailed_placement -max_displacement {80 70}
+# Hold buffers at the partitions' pins stand in their halos, beside the
+# spine regions, where the legaliser finds no row for a cell of no group
+absorb_into_regions 3.0
+if {[catch {detailed_placement -max_displacement {80 70}} message]} {
+  write_db $build/cts_failed.odb
+  utl::error FLW 322 "legalisation after repair failed, database in cts_failed.odb: $message"
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -121,8 +121,9 @@ proc spread_groups_by_fanin {scope} {
 }
 
 # New buffers join no group, and legalisation would push them out of every
-# region. Each one that stands inside a region joins that region's group.
-proc absorb_into_regions {} {
+# region. Each one that stands inside a region, or within the given reach
+# of one, joins that region's group.
+proc absorb_into_regions {{reach_um 0.0}} {
   set block [ord::get_db_block]
   set boxes {}
   foreach region [$block getRegions] {
@@ -130,20 +131,26 @@ proc absorb_into_regions {} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
     }
   }
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set count 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
+    set nearest ""
     foreach entry $boxes {
       lassign $entry x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr count
-        break
+      set distance [expr {max(0, $x0 - $x, $x - $x1 + 1) + max(0, $y0 - $y, $y - $y1 + 1)}]
+      if {$distance <= $reach && ($nearest eq "" || $distance < $best)} {
+        set nearest $group
+        set best $distance
       }
     }
+    if {$nearest ne ""} {
+      $nearest addInst $inst
+      incr count
+    }
   }
-  utl::info FLW 303 "$count new cells joined the region they stand in"
+  utl::info FLW 303 "$count new cells joined the region they stand in or beside"
 }
 
 proc report_regions {} {

@@ -175,11 +175,58 @@ set sync_first_stage {*meta_q*}
 # Clock tree
 # ----------------------------------------------------------------------
 
-set min_clock_layer        M4
-set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer      BUFx12_ASAP7_75t_L
-set clock_cluster_size     30
-set clock_cluster_diameter 40
+# The router keeps clock nets without a register pin on M6 and M7, and
+# leaf nets on the signal layers
+set min_clock_layer        M6
+# SLVT, so that the regions' trees below their taps, which pass a clock
+# gate, meet the partitions' registers behind their 0.20 ns pins
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer      BUFx12_ASAP7_75t_SL
+set clock_cluster_size     20
+set clock_cluster_diameter 25
+set gate_cluster_size      4
+set gate_cluster_diameter  20
+
+# Two trees carry clk_core from its port along the middle of the spine,
+# one to the partitions' clock pins and one to the register regions. Each
+# runs west to the middle of its taps and splits there into a branch to
+# either side, so that the farthest taps on both sides see the same wire
+# and stages, and the nearer ones need little delay. Branch, source and
+# repeaters.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_branches {
+  partition_stem clk_core       {{710.0 114.0} {550.0 118.4}}
+  partition_west partition_stem {{389.0 118.4} {248.5 118.4}}
+  partition_east partition_stem {{387.0 118.4} {534.0 118.4}}
+  register_stem  clk_core       {{710.0 110.0} {550.0 116.0}}
+  register_west  register_stem  {{389.0 116.0} {240.0 116.0}}
+  register_east  register_stem  {{387.0 116.0} {540.0 116.0}}
+}
+
+# Taps: one for each column of partitions, and one for the clock gates
+# and one for the other registers of each placement region. A partition
+# tap hangs on the nearer end of the partition tree, a register tap on
+# the nearest repeater of the register tree.
+set partition_tap_buffer  BUFx12f_ASAP7_75t_SL
+set register_tap_buffer   BUFx12f_ASAP7_75t_SL
+set partition_branches    {partition_west partition_east}
+set partition_clock_pairs {
+  {u_halo_n0 u_halo_s0}
+  {u_halo_n1 u_halo_s1}
+  {u_halo_n2 u_halo_s2}
+  {u_halo_n3 u_halo_s3}
+}
+
+# Inner clock nets take double width and spacing on M6 and M7. Double
+# width halves the kit's resistance for the layers, and double spacing
+# keeps the capacitance near its figure. Horizontal, then vertical.
+set clock_ndr_layers M6:M7
+set clock_wire_rc    {0.00593 0.176 0.00627 0.147}
+
+# Delay ahead of the nearer taps and the early clock gates
+set clock_pad_buffer    BUFx2_ASAP7_75t_L
+set clock_pad_step      20.0
+set clock_pad_tolerance 10.0
 
 # ----------------------------------------------------------------------
 # Repair after the tree
