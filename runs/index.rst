@@ -9,7 +9,9 @@ Runs
 Every flow and sign-off run that decided something is listed below, with a
 record of its own. Setup figures are at the SS corner and hold figures at FF,
 with 5% OCV and the SDC's uncertainty. Placement figures use ideal clocks. A
-dash marks a figure that the stage does not give.
+dash marks a figure that the stage does not give. The area of a sign-off
+run is its cell area in um2. ``runs/signoff.csv`` holds the main figures of
+each whole sign-off run, written by ``signoff run --record``.
 
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================
 Run                          Level    Stage        WNS ps   TNS ps    Hold ps    Overflow DRC   Area um2     Record
@@ -36,4 +38,19 @@ top_place_regions            hxu_top  placement    +61.2    0.0       -9.8      
 top_cts_stock                hxu_top  clock tree   -        -         -966       -        -     71.4% util   Top placement
 flat_place                   both     placement    +61.2    0.0       -9.8       -        -     -            Flat timing of the placed levels
 scan_flush_place             both     placement    -        -         -          -        -     -            Flat timing of the placed levels
+halo_r27_place               hxu_halo placement    +26.2    0.0       -44.5      -        -     -            Partition rebuild and first sign-off
+halo_r27_cts                 hxu_halo clock tree   -2.7     -2.7      -2.3       -        -     50.7% util   Partition rebuild and first sign-off
+halo_r27_grt                 hxu_halo global route +4.8     0.0       -5.2       0        -     50.9% util   Partition rebuild and first sign-off
+halo_r27_route               hxu_halo detail route -15.2    -327.1    -3.7       -        1     50.9% util   Partition rebuild and first sign-off
+halo_signoff_route           hxu_halo sign-off     -15.2    -329.2    +0.3       -        1     4,694.7      Partition rebuild and first sign-off
+scan_flush_route             hxu_halo final        -        -         -          -        -     -            Partition rebuild and first sign-off
+top_cts_placeviews           hxu_top  clock tree   -        -         -          -        -     -            Top clock tree and route
+top_cts_far                  hxu_top  clock tree   -2.4     -4.4      -52.8      -        -     71.6% util   Top clock tree and route
+top_cts_near                 hxu_top  clock tree   +12.4    0.0       -23.3      -        -     71.6% util   Top clock tree and route
+top_cts_trunk                hxu_top  clock tree   +12.5    0.0       +8.9       -        -     71.7% util   Top clock tree and route
+top_grt_trunk                hxu_top  global route -        -         -          stopped  -     -            Top clock tree and route
+top_regions_pocket           hxu_top  clock tree   -1603.9  -         -          -        -     -            Top clock tree and route
+top_place_spine              hxu_top  placement    +60.9    0.0       -10.8      -        -     71%          Top clock tree and route
+top_cts_spine                hxu_top  clock tree   +24.0    0.0       +9.6       -        -     71.6% util   Top clock tree and route
+top_grt_spine                hxu_top  global route -        -         -          77,256   -     -            Top clock tree and route
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

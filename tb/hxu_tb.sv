@@ -78,6 +78,16 @@ module hxu_tb
     forever #(FAB_HALF) clk_fab = ~clk_fab;
   end
 
+  // The reset synchronisers have no asynchronous clear, so from a random
+  // start the core reset reaches the design's registers on the third core
+  // edge. Assertions wait until then, since before it they read the
+  // registers' start-up contents.
+  initial begin
+    $assertoff;
+    repeat (6) @(posedge clk_core);
+    $asserton;
+  end
+
   hxu_top dut (
     .clk_core          (clk_core),
     .clk_fab           (clk_fab),

@@ -78,14 +78,16 @@ set keepout_layers {M1 M2 M3 M4 M5}
 # north and south of the spine.
 # The west merge picks among all six lanes from their request registers,
 # and stays in the spine with the column-0 outer lanes, between the west
-# end and the pocket.
+# end and the pocket. The west spine runs on to the die's west edge,
+# because at 67% in the 140 um west of the pocket its lanes overflowed
+# global routing between the partitions.
 set regions {
   west_north {
     box       {0.0 128.52 92.0 236.79}
     units     {{u_aggr_west/g_link\[4\].u_link/*}}
   }
   west_south {
-    box       {0.0 0.0 114.0 126.6}
+    box       {0.0 0.0 114.0 110.0}
     units     {{u_aggr_west/g_link\[5\].u_link/*}}
   }
   pocket {
@@ -93,7 +95,7 @@ set regions {
     units     {{u_aggr_west/g_link\[1\].u_link/*} {u_aggr_west/g_link\[3\].u_link/*}}
   }
   west_spine {
-    box       {114.0 110.0 254.0 126.6}
+    box       {0.0 110.0 254.0 126.6}
     units     {{u_aggr_west/g_link\[0\].u_link/*} {u_aggr_west/g_link\[2\].u_link/*}}
     rest_of   u_aggr_west/*
   }

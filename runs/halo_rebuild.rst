@@ -1,0 +1,60 @@
+.. ----------------------------------------------------------------------
+.. halo_rebuild.rst    Partition rebuilt on the R27 RTL, routed and signed off
+.. ----------------------------------------------------------------------
+
+##################################
+Partition rebuild and first sign-off
+##################################
+
+The partition was built again from synthesis on the RTL with the R27 fix
+of ``hxu_merge`` (the partition is not idle in the cycle in which a
+line-buffer beat is taken), with the flow of commit a9190a1, by
+``make gds-halo`` in ``build/hxu_halo``. Detailed routing ran with nine
+threads beside the top's runs, every other stage with eight.
+
+1. Stages
+=========
+
+The table gives each stage's figures from its own reports, setup at SS and
+hold at FF with the flow's estimates (placement) or global-route
+parasitics (clock tree, global route) or extracted parasitics (route).
+
+================= ============== ============ ============== ============== ============
+Figure            Placement      Clock tree   Global route   Detailed route Run time
+================= ============== ============ ============== ============== ============
+Setup WNS         +26.2 ps       -2.7 ps      +4.8 ps        -15.2 ps       -
+Hold WNS          -44.5 ps       -2.3 ps      -5.2 ps        -3.7 ps        -
+Instances         -              30,711       30,975         30,975         -
+Utilisation       -              50.7%        50.9%          50.9%          -
+Overflow          -              -            0              -              -
+Violations        -              -            -              1              -
+Stage run time    176 s          309 s        158 s          7,529 s        -
+================= ============== ============ ============== ============== ============
+
+Synthesis gave 24,614 cells (7,113 flip-flops, 28 clock gates, 8 macros).
+The clock stage added 347 hold buffers and global routing 239 more. The
+detailed route went from 16,572 violations after the first pass to 57
+after the eleventh, one after the thirty-second and stopped with one
+metal-spacing violation on M4 beside a macro (net4248 and
+``g_link[2].u_edge_buffer.u_ram.g_half[1].u_macro`` at 55.7, 54.4 um) after
+7,529 s, at a peak of 24.7 GB.
+
+2. Sign-off of the routed block
+===============================
+
+The whole ``signoff run`` was made on the routed block without the ECO
+stage (run halo_signoff_route, database finished from ``route.odb`` in a
+separate build folder, with GDS and the three timing views written outside
+make by the same commands), so that every check has a figure while the ECO
+runs. Its misses are those of the routed database:
+
+* setup at SS, -15.2 ps on a forwarding path from ``g_link[3]`` into
+  ``g_link[1].u_tx`` (42 of 14,890 endpoints, -329 ps in all), launched
+  42.5 ps later than it is captured;
+* Liberty's 320 ps slew limit on 22 pins at SS and one at typical (worst
+  346 ps), loads of placement buffers whose routed wires are longer than
+  the estimate;
+* the M4 spacing violation above.
+
+Hold, which the flow's own extraction put at -3.7 ps at FF on the
+configuration and strap inputs, passes in sign-off.
