@@ -34,6 +34,9 @@ step halo_function signoff run signoff/hxu_halo.toml --only lock,design,bench,co
 # Four-state reset simulation of both levels
 step four_state make four-state
 
+# DRC report parser of the ECO stage
+step eco_parser make check-eco-parser
+
 # Partition flow through placement, and its gates
 step halo_place      make place-halo
 step halo_placed     make check-halo-placed

@@ -10,44 +10,52 @@ top (`hxu_top`) holds the eight partitions, the trunk stations, the
 aggregator that carries the twelve cluster-edge links to one 256-bit NoC port
 with end-to-end credits, and the AHB-Lite register block.
 
-![Placed partition hxu_halo (run halo_place_final): the macro row, raised above the middle, and standard cells in black](doc/images/hxu_halo_place.png)
+![Routed partition hxu_halo (run halo_r27_route): macro row across the middle, M2 to M5](doc/images/hxu_halo_route.png)
 
-The design is **not signed off**. Both levels are synthesised at full size
-and placed with setup met at SS. The partition has its clock tree and a
-global route without overflow, and its detailed route ended with one
-violation, which needs an ECO; the top has back-end stage scripts but no
-clock tree or routing yet. No level has GDS or a whole sign-off run yet
-(table below and `signoff/pending`). The RTL is not frozen.
+The design is **not signed off**. The partition is routed from committed
+files and has had a whole `signoff run`, which passes every check except
+setup at SS (-15.2 ps on 42 endpoints), Liberty's slew limit on 22 pins and
+one M4 spacing violation beside a macro; the ECO stage that repairs these
+on the routed database had not finished when the figures below were
+taken. The top has its own clock tree, but its global route overflows
+along the spine and in the east column (map in `runs/top_clock.rst`), so
+it has no detailed route, GDS or sign-off run yet. The RTL is not frozen.
+Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 Figures at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, from the
-runs named in `runs/index.rst`. Placement figures use ideal clocks, and the
-top's rest on the partition's placed views. The bench, mutant and coverage
-figures come from commit 441e343. The partition's halo_place_final,
-halo_cts_final, halo_grt_final and halo_route_final were built from the
-partition RTL of commit a1da265 with the flow of commit 0b1f37a, so they
-predate the R27 fix of hxu_merge; top_place_regions and scan_flush_place
-come from commit e1c2421 and flat_place from commit 7569e5d. The macro Liberty view is
-typical only, so every figure that rests on it is an estimate.
+runs named in `runs/index.rst`. Placement figures use ideal clocks. The
+bench, mutant and coverage figures come from commit 441e343 (bench figures
+confirmed by the sign-off run of commit a9190a1). The partition runs
+halo_r27_* and halo_signoff_route were built with the flow and RTL of
+commit a9190a1; the top runs top_cts_trunk and top_cts_spine with the flow
+of commit 501bd6e and cad1248 on the views of a routed partition of the
+same floorplan; top_place_regions, scan_flush_place and flat_place come
+from commits e1c2421 and 7569e5d. The macro Liberty view is typical only,
+so every figure that rests on it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Halo drain, inner-column core (`bench_halo_cycles`) | 135 cycles | 121 | bench `+test=halo`, `signoff --only bench` |
 | Tap to line-buffer latency (`bench_latency_cycles`) | 11 cycles | 9 (neighbour 7, corner 9) | bench `+test=latency` |
 | Cluster-edge pin to NoC port (`bench_noc_latency_cycles`) | 4 cycles | 4 (west 4, east 3) | bench `+test=latency` |
-| Partition cells, plan 26,000 | 52,000 ceiling | 24,869 synthesised (7,113 flip-flops), 30,903 after the tree | halo_place_final, halo_cts_final |
-| Top cells, plan 20,000 | 40,000 | 44,060 synthesised (16,657 flip-flops), open | top_place_regions |
-| Partition placed WNS | about -50 ps | +31.1 ps | halo_place_final |
-| Top placed WNS | about -50 ps | +61.2 ps, TNS 0 | top_place_regions |
-| Partition after clock tree | met | setup +2.2 ps, hold -2.5 ps at FF | halo_cts_final |
-| Partition after global route | met, no overflow | setup +10.0 ps, hold -24.0 ps at FF, 0 overflow | halo_grt_final |
-| Partition detailed route | no violation | 1 after 17 passes, 7,912 s (16,600 after pass 0), open | halo_route_final |
+| Partition cells, plan 26,000 | 52,000 ceiling | 24,614 synthesised (7,113 flip-flops), 30,975 routed | halo_r27_place, halo_r27_route |
+| Top cells, plan 20,000 | 40,000 | 44,060 synthesised (16,657 flip-flops), 61,843 instances after the tree, open | top_place_regions, top_cts_spine |
+| Partition placed WNS | about -50 ps | +26.2 ps | halo_r27_place |
+| Top placed WNS | about -50 ps | +60.9 ps, TNS 0 | top_place_spine |
+| Partition after clock tree | met | setup -2.7 ps, hold -2.3 ps at FF | halo_r27_cts |
+| Partition after global route | met, no overflow | setup +4.8 ps, hold -5.2 ps at FF, 0 overflow | halo_r27_grt |
+| Partition detailed route | no violation | 1 (M4 spacing at a macro), 7,529 s, open | halo_r27_route |
+| Partition sign-off, whole run | SIGNOFF PASS | FAIL on slack (setup -15.2 ps SS), electrical (22 slew pins) and routing (1); hold +0.3 ps; all other checks pass | halo_signoff_route |
+| Top clock tree | partition pins 0.20 ns, registers balanced | pins 206.0 to 209.5 ps, registers 360.2 to 430.6 ps against 367.6; setup +24.0 ps, hold +9.6 ps FF | top_cts_spine |
+| Top global route | no overflow | 77,256 edges overflow on the first pass, open | top_grt_spine |
 | Flat timing, placed netlists | met | setup +61.2 ps SS, hold -9.8 ps FF (top-internal); across edges +144.0 / +13.3 ps | flat_place |
 | Plain channels, top | at most 12 um | 11.97 um | top_place_regions, `make check-physical-top` |
-| Partition utilisation | 52% | 51.1% after global route | halo_grt_final |
-| SLVT share | at most 28% | partition 7.8% after global route, top 19.0% placed | `make check-physical-halo`, `check-physical-top` |
-| Scan chains | every flop on a chain, flush passes | partition 4 chains of 1,778 to 1,779 flops; top 6 chains, 73,561 flops with the partitions; pass | `make scan-flush-halo`, `scan-flush-top` on the placed netlists |
+| Partition utilisation | 52% | 50.9% routed | halo_r27_route |
+| SLVT share | at most 28% | partition 6.5% routed, top 19.0% placed | halo_r27_route and top_place_regions, `make check-physical-halo`, `check-physical-top` |
+| Partition port registers | within 50 ps of the mean arrival | 155.9 to 176.0 ps at SS (14.9 ps from the mean), 8.0 ps at FF | halo_r27_route, `make check-physical-halo` |
+| Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the routed netlist; top 6 chains, 73,561 flops with the partitions, pass on the placed netlists | scan_flush_route, scan_flush_place |
 | Four-state reset | no control output unknown | pass at both levels (23 and 462 signals) | `make four-state` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` in CI |
 | Mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` in CI |
@@ -67,14 +75,14 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the four-state reset simulation, the partition flow through
+levels, the four-state reset simulation, the ECO report parser check, the partition flow through
 placement with its placed-database gate, floorplan check and scan flush, and
 `signoff run --early` at both levels. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth-halo`, `floorplan-halo`, `place-halo` | Partition through placement |
-| `make cts-halo`, `route-halo`, `final-halo`, `gds-halo` | Partition clock tree, routing, GDS |
+| `make cts-halo`, `route-halo`, `eco-halo`, `final-halo`, `gds-halo` | Partition clock tree, routing, ECO on the routed block (timing, slew and DRC repair), GDS |
 | `make abstract-halo`, `abstract-halo-place` | Partition LEF and Liberty, routed or placed |
 | `make synth-top`, `floorplan-top`, `place-top` | Top through placement (`HALO_VIEWS=build/hxu_halo/abstract_place` before the partition is routed) |
 | `make cts-top`, `grt-top`, `route-top`, `final-top`, `gds-top` | Top clock tree, routing, GDS with the partitions' GDS |
@@ -82,10 +90,11 @@ placement with its placed-database gate, floorplan check and scan flush, and
 | `make check-halo-placed`, `check-halo-floorplan`, `check-top-floorplan` | Placed-database gate and floorplan checks |
 | `make check-physical-halo`, `check-physical-top` | SLVT share, port-register skew and insertion, top channels and keep-out |
 | `make scan-flush-halo`, `scan-flush-top`, `four-state` | Scan shift through every chain, four-state reset simulation |
+| `make check-eco-parser` | The ECO stage's DRC report parser on a good, a truncated and a garbled report |
 | `make flat-timing` | Flat timing of both levels in sta, every mode at SS and FF |
 | `make model` | Murphi models of the link protocol (about five minutes) |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. `scripts/congestion_png.py` draws the overflow map of a global route's congestion report, and `scripts/bump_sources.py` writes the top's supply feed points (`signoff/hxu_top.bumps.toml`).
 
 ## Documents
 
