@@ -21,7 +21,7 @@ HALO_RTL  := $(filter-out $(TOP_UNITS),$(RTL_FILES))
 FLOW_LIB  := flow/lib/asap7.tcl flow/lib/openroad.tcl
 
 .PHONY: synth-halo floorplan-halo place-halo abstract-halo check-halo-floorplan early-halo \
-        cts-halo route-halo eco-halo final-halo gds-halo signoff-halo
+        cts-halo route-halo eco-halo swap-halo final-halo gds-halo signoff-halo
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -54,6 +54,7 @@ HALO_CLOCK_IN        := flow/hxu_halo/clock.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO
 HALO_GLOBAL_ROUTE_IN := flow/hxu_halo/global_route.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_ROUTE_IN        := flow/hxu_halo/route.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP)
 HALO_ECO_IN          := flow/hxu_halo/eco.tcl flow/lib/eco.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
+HALO_SWAP_IN         := flow/hxu_halo/swap.tcl flow/lib/eco.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_FINISH_IN       := flow/hxu_halo/finish.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_ABSTRACT_IN     := flow/hxu_halo/abstract.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 
@@ -92,7 +93,12 @@ $(HALO)/route.odb: $(HALO)/grt.odb $(HALO)/stamps/route
 $(HALO)/eco.odb: $(HALO)/route.odb $(HALO)/stamps/eco
 	$(call halo_stage,eco)
 
-$(HALO)/final.odb: $(HALO)/eco.odb $(HALO)/stamps/finish
+# Threshold-voltage swaps for the setup misses that the ECO's route left,
+# which keep every wire
+$(HALO)/swap.odb: $(HALO)/eco.odb $(HALO)/stamps/swap
+	$(call halo_stage,swap)
+
+$(HALO)/final.odb: $(HALO)/swap.odb $(HALO)/stamps/finish
 	$(call halo_stage,finish)
 
 # ----------------------------------------------------------------------
@@ -163,6 +169,9 @@ route-halo: $(HALO)/route.odb
 
 eco-halo: $(HALO)/eco.odb
 	@cat $(HALO)/reports/eco.before_after.txt
+
+swap-halo: $(HALO)/swap.odb
+	@cat $(HALO)/reports/swap.before_after.txt
 
 final-halo: $(HALO)/final.odb
 	@cat $(HALO)/reports/final.summary.txt

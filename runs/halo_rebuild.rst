@@ -58,3 +58,39 @@ runs. Its misses are those of the routed database:
 
 Hold, which the flow's own extraction put at -3.7 ps at FF on the
 configuration and strap inputs, passes in sign-off.
+
+3. ECO stage
+============
+
+The ECO stage (``flow/hxu_halo/eco.tcl``, run halo_r27_eco) then ran on
+the routed database: extraction that keeps the router's patches,
+``repair_design`` for the routed slews (24 buffers), the clock-pin slew
+check (no driver over 65 ps at SS), setup and hold repair (4 cells resized,
+16 hold buffers), the nets of the route's violation, and a detailed route.
+Three hold endpoints (``rst_n_q_reg``, ``strap_q_reg``, ``load_q_reg``)
+could not be mended within their setup margin and were left, which the
+sign-off run above had shown to pass. The detailed route, although only 95
+nets had changed, rerouted the whole block: 2,024 violations after the
+first pass, 0 after the nineteenth, in 4,880 s for the stage (peak
+15.4 GB). No DRC round was needed.
+
+==================== ============ ============
+Figure               Before       After
+==================== ============ ============
+Setup WNS, SS        -15.2 ps     -21.7 ps
+Setup TNS, SS        -327.1 ps    -44.3 ps
+Hold WNS, FF         -3.7 ps      -3.2 ps
+Violations           1            0
+Cells added          -            40
+==================== ============ ============
+
+The new route left three setup misses (-21.7 ps into
+``u_merge.m_data_q[81]``, -15.8 and -6.8 ps into ``g_link[1].u_tx``). A
+second ECO round would reroute the block again, so a swap stage
+(``flow/hxu_halo/swap.tcl``, run halo_r27_swap) mends them by threshold
+voltage only, which keeps every cell's outline and pins and so every wire.
+It swapped three cells and took setup to +14.9 ps at SS, TNS 0, in 96 s.
+
+The whole-block reroute is a weakness of the ECO stage: a round costs
+about as much as the first route. Why the router took up every net rather
+than the 95 changed ones was not found in this run.
