@@ -87,9 +87,22 @@ Cells added          -            40
 The new route left three setup misses (-21.7 ps into
 ``u_merge.m_data_q[81]``, -15.8 and -6.8 ps into ``g_link[1].u_tx``). A
 second ECO round would reroute the block again, so a swap stage
-(``flow/hxu_halo/swap.tcl``, run halo_r27_swap) mends them by threshold
-voltage only, which keeps every cell's outline and pins and so every wire.
-It swapped three cells and took setup to +14.9 ps at SS, TNS 0, in 96 s.
+(``flow/hxu_halo/swap.tcl``) mends them by threshold voltage only, which
+keeps every cell's outline and pins and so every wire.
+
+Its first form let ``repair_timing -sequence vt_swap`` choose the cells.
+It swapped three and read +14.9 ps, but the whole sign-off run on that
+block (halo_signoff_swap1, stopped once these had failed) found 9 nets
+open in ``lvs`` and without parasitics, every one of them on a swapped
+cell: the resizer's swap strips the wires of the nets that it touches. The
+stage now swaps on the database itself inside an incremental global-route
+session that is never ended, takes every cell of each failing path at SS
+to SLVT, gives the drivers of scan-enable pins over Liberty's 320 ps slew
+limit at SS the same (that run had shown 14 such pins, which
+``repair_design`` had passed by because the flow holds the scan enable by
+case analysis), and fails if any net's wires differ from before. Run
+halo_r27_swap: 21 cells swapped, one scan-enable driver among them, setup
++14.9 ps at SS, TNS 0, no wire changed, 98 s.
 
 The whole-block reroute is a weakness of the ECO stage: a round costs
 about as much as the first route. Why the router took up every net rather

@@ -22,13 +22,56 @@ set before [dict create setup [scene_slack slow max] hold [scene_slack fast min]
 # The ECO's detailed route rerouted the whole block and left a few setup
 # misses. A cell of another threshold voltage has the same outline and
 # pins, so the swap keeps every wire and needs no route.
-# The resizer reports every swap to the global router, which must be in
-# an incremental session for it
+# Each swap is made on the database itself. The resizer's own swap strips
+# the wires of every net that touches the swapped cell, and odb's swap
+# reports to the global router, which must be in an incremental session
+# for it. The session is never ended, since ending it reroutes.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set snapshot [take_snapshot]
+set lengths {}
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  dict set lengths [$net getName] [expr {$wire eq "NULL" ? 0 : "[$wire length] [$wire count]"}]
+}
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -sequence vt_swap
-global_route -end_incremental
+
+proc swap_to_slvt {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster]} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $faster]
+  return 1
+}
+
+# Every cell on a failing setup path at SS takes SLVT
+set block [ord::get_db_block]
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+      swap_to_slvt $inst
+    }
+  }
+}
+
+# Scan enables are held by case analysis in the flow, so repair_design
+# passed their routed nets by. Their drivers take SLVT where a pin is over
+# Liberty's slew limit at SS.
+set slew_limit 320.0
+set slow_drivers {}
+foreach pin [get_pins -hierarchical */SE] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || $slew <= $slew_limit} { continue }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set slow_drivers [get_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach name [dict keys $slow_drivers] {
+  swap_to_slvt [$block findInst $name]
+}
+utl::info FLW 441 "[dict size $slow_drivers] scan-enable drivers over the slew limit"
 
 lassign [changed_insts $snapshot] added resized
 if {[llength $added] || [llength $resized]} {
@@ -39,6 +82,13 @@ dict for {name record} [dict get $snapshot insts] {
   set inst [[ord::get_db_block] findInst $name]
   if {[[$inst getMaster] getName] ne [lindex $record 0]} {
     incr swapped
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : "[$wire length] [$wire count]"}]
+  if {![dict exists $lengths [$net getName]] || [dict get $lengths [$net getName]] ne $length} {
+    utl::error FLW 442 "net [$net getName] changed its wires in the swap"
   }
 }
 
