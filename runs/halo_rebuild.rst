@@ -107,3 +107,41 @@ halo_r27_swap: 21 cells swapped, one scan-enable driver among them, setup
 The whole-block reroute is a weakness of the ECO stage: a round costs
 about as much as the first route. Why the router took up every net rather
 than the 95 changed ones was not found in this run.
+
+4. Sign-off of the finished block
+=================================
+
+``make gds-halo`` then took the block through the swap stage, fill, GDS and
+its picture, and ``make abstract-halo`` wrote the three timing views, each
+corner in a session of its own. The whole ``signoff run`` with
+``--record`` (run halo_signoff_final, on commit 3496077) gave:
+
+============== ============================================================
+Result         Checks
+============== ============================================================
+pass           lock, design, size, structure, placement, equiv, crossings,
+               bench, lvs, parasitics, corners, grid, macros, power,
+               coverage, ir, rtl, gatesim, drc, mutants, clocks,
+               exceptions, constrained, sdc, and slack, routing and record
+               but for their stale pending rows
+open           electrical
+not applicable frozen, rebuilt, antenna (the kit has no rules), levels,
+               goals, faults
+============== ============================================================
+
+Setup slack is +6.9 ps at SS and hold +1.4 ps, over 31,276 endpoints with
+seven exceptions, power 75.96 mW and cell area 4,699.3 um2. The only miss is
+Liberty's 320 ps slew limit, on 17 pins at SS (worst 470 ps at
+``_35872_/A``) and two at typical and FF. These nets were lengthened by the
+ECO stage's full reroute (before it the worst was 346 ps), and their
+drivers need a larger cell, so another route. The run's verdict read FAIL
+because the pending rows of slack, routing and record no longer had
+anything under them. They were removed after the run, which leaves only
+electrical failing, on its pending row.
+
+On the same block, ``make scan-flush-halo`` shifts through all four chains
+(7,113 flops, 1,940 cycles, no failure; run scan_flush_route, first on the
+routed netlist before the ECO and again on the final one) and
+``make check-physical-halo`` passes: SLVT share 6.6%, and the 1,696 port
+registers lie at 155.9 to 176.0 ps at SS, at most 14.9 ps from their mean
+(8.0 ps at FF), against a limit of 50 ps.

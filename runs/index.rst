@@ -44,6 +44,10 @@ halo_r27_grt                 hxu_halo global route +4.8     0.0       -5.2      
 halo_r27_route               hxu_halo detail route -15.2    -327.1    -3.7       -        1     50.9% util   Partition rebuild and first sign-off
 halo_signoff_route           hxu_halo sign-off     -15.2    -329.2    +0.3       -        1     4,694.7      Partition rebuild and first sign-off
 scan_flush_route             hxu_halo final        -        -         -          -        -     -            Partition rebuild and first sign-off
+halo_r27_eco                 hxu_halo ECO          -21.7    -44.3     -3.2       -        0     50.9% util   Partition rebuild and first sign-off
+halo_signoff_swap1           hxu_halo sign-off     -        -         -          -        -     -            Partition rebuild and first sign-off
+halo_r27_swap                hxu_halo Vt swap      +14.9    0.0       -3.2       -        -     50.9% util   Partition rebuild and first sign-off
+halo_signoff_final           hxu_halo sign-off     +6.9     0.0       +1.4       -        0     4,699.3      Partition rebuild and first sign-off
 top_cts_placeviews           hxu_top  clock tree   -        -         -          -        -     -            Top clock tree and route
 top_cts_far                  hxu_top  clock tree   -2.4     -4.4      -52.8      -        -     71.6% util   Top clock tree and route
 top_cts_near                 hxu_top  clock tree   +12.4    0.0       -23.3      -        -     71.6% util   Top clock tree and route

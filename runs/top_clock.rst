@@ -117,7 +117,9 @@ high and carries the 256-bit trunk and the six lanes' flit buses beside
 the partitions' M1 to M5 obstructions, so its horizontal tracks on M2, M4
 and M6 (about 770 after derating) fall short, and the east column is only
 50 um wide for the east aggregator, the NoC port and two partition links.
-The run was left going, and no detailed route of the top was started.
+The full run (congestion iterations on) was stopped after 21 of its 100
+overflow iterations, in about 110 minutes, and no detailed route of the
+top was started.
 
 .. image:: ../doc/images/hxu_top_congestion.png
 

@@ -10,52 +10,54 @@ top (`hxu_top`) holds the eight partitions, the trunk stations, the
 aggregator that carries the twelve cluster-edge links to one 256-bit NoC port
 with end-to-end credits, and the AHB-Lite register block.
 
-![Routed partition hxu_halo (run halo_r27_route): macro row across the middle, M2 to M5](doc/images/hxu_halo_route.png)
+![Routed partition hxu_halo (run halo_r27_swap): macro row across the middle, M2 to M5](doc/images/hxu_halo_route.png)
 
-The design is **not signed off**. The partition is routed from committed
-files and has had a whole `signoff run`, which passes every check except
-setup at SS (-15.2 ps on 42 endpoints), Liberty's slew limit on 22 pins and
-one M4 spacing violation beside a macro; the ECO stage that repairs these
-on the routed database had not finished when the figures below were
-taken. The top has its own clock tree, but its global route overflows
-along the spine and in the east column (map in `runs/top_clock.rst`), so
-it has no detailed route, GDS or sign-off run yet. The RTL is not frozen.
-Every miss is listed in `signoff/pending`.
+The design is **not signed off**. The partition is built to GDS from
+committed files by `make gds-halo`, through an ECO stage and a
+threshold-voltage swap on the routed block, and its whole `signoff run`
+passes every check but electrical: Liberty's 320 ps slew limit is missed on
+17 pins at SS. The top has its own clock tree, but its global route
+overflows along the spine and in the east column (map in
+`runs/top_clock.rst`), so it has no detailed route, GDS or sign-off run,
+and no flat timing of routed netlists exists. The RTL is not frozen. Every
+miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 Figures at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, from the
 runs named in `runs/index.rst`. Placement figures use ideal clocks. The
-bench, mutant and coverage figures come from commit 441e343 (bench figures
-confirmed by the sign-off run of commit a9190a1). The partition runs
-halo_r27_* and halo_signoff_route were built with the flow and RTL of
-commit a9190a1; the top runs top_cts_trunk and top_cts_spine with the flow
-of commit 501bd6e and cad1248 on the views of a routed partition of the
-same floorplan; top_place_regions, scan_flush_place and flat_place come
-from commits e1c2421 and 7569e5d. The macro Liberty view is typical only,
-so every figure that rests on it is an estimate.
+mutant and coverage figures come from commit 441e343 and were confirmed by
+halo_signoff_final, which also gave the bench figures. The partition runs
+halo_r27_* were built with the RTL of commit a9190a1 and the flow of
+commits a9190a1 (through the ECO stage) and 3496077 (swap stage), and
+halo_signoff_final ran on commit 3496077. The top runs top_cts_trunk and
+top_cts_spine come from commits 501bd6e and cad1248, on the views of a
+routed partition of the same floorplan; top_place_regions, scan_flush_place
+and flat_place come from commits e1c2421 and 7569e5d. The macro Liberty
+view is typical only, so every figure that rests on it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Halo drain, inner-column core (`bench_halo_cycles`) | 135 cycles | 121 | bench `+test=halo`, `signoff --only bench` |
 | Tap to line-buffer latency (`bench_latency_cycles`) | 11 cycles | 9 (neighbour 7, corner 9) | bench `+test=latency` |
 | Cluster-edge pin to NoC port (`bench_noc_latency_cycles`) | 4 cycles | 4 (west 4, east 3) | bench `+test=latency` |
-| Partition cells, plan 26,000 | 52,000 ceiling | 24,614 synthesised (7,113 flip-flops), 30,975 routed | halo_r27_place, halo_r27_route |
+| Partition cells, plan 26,000 | 52,000 ceiling | 24,614 synthesised (7,113 flip-flops), 31,015 routed | halo_r27_place, halo_r27_swap |
 | Top cells, plan 20,000 | 40,000 | 44,060 synthesised (16,657 flip-flops), 61,843 instances after the tree, open | top_place_regions, top_cts_spine |
 | Partition placed WNS | about -50 ps | +26.2 ps | halo_r27_place |
 | Top placed WNS | about -50 ps | +60.9 ps, TNS 0 | top_place_spine |
 | Partition after clock tree | met | setup -2.7 ps, hold -2.3 ps at FF | halo_r27_cts |
 | Partition after global route | met, no overflow | setup +4.8 ps, hold -5.2 ps at FF, 0 overflow | halo_r27_grt |
-| Partition detailed route | no violation | 1 (M4 spacing at a macro), 7,529 s, open | halo_r27_route |
-| Partition sign-off, whole run | SIGNOFF PASS | FAIL on slack (setup -15.2 ps SS), electrical (22 slew pins) and routing (1); hold +0.3 ps; all other checks pass | halo_signoff_route |
+| Partition detailed route | no violation | 1 after routing (7,529 s), 0 after the ECO stage (4,880 s) | halo_r27_route, halo_r27_eco |
+| Partition routed timing | met | setup +14.9 ps SS, TNS 0, hold -3.2 ps FF (flow's extraction) | halo_r27_swap |
+| Partition sign-off, whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
 | Top clock tree | partition pins 0.20 ns, registers balanced | pins 206.0 to 209.5 ps, registers 360.2 to 430.6 ps against 367.6; setup +24.0 ps, hold +9.6 ps FF | top_cts_spine |
 | Top global route | no overflow | 77,256 edges overflow on the first pass, open | top_grt_spine |
 | Flat timing, placed netlists | met | setup +61.2 ps SS, hold -9.8 ps FF (top-internal); across edges +144.0 / +13.3 ps | flat_place |
 | Plain channels, top | at most 12 um | 11.97 um | top_place_regions, `make check-physical-top` |
 | Partition utilisation | 52% | 50.9% routed | halo_r27_route |
-| SLVT share | at most 28% | partition 6.5% routed, top 19.0% placed | halo_r27_route and top_place_regions, `make check-physical-halo`, `check-physical-top` |
-| Partition port registers | within 50 ps of the mean arrival | 155.9 to 176.0 ps at SS (14.9 ps from the mean), 8.0 ps at FF | halo_r27_route, `make check-physical-halo` |
-| Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the routed netlist; top 6 chains, 73,561 flops with the partitions, pass on the placed netlists | scan_flush_route, scan_flush_place |
+| SLVT share | at most 28% | partition 6.6% finished, top 19.0% placed | halo_r27_swap and top_place_regions, `make check-physical-halo`, `check-physical-top` |
+| Partition port registers | within 50 ps of the mean arrival | 155.9 to 176.0 ps at SS (14.9 ps from the mean), 8.0 ps at FF | halo_r27_swap, `make check-physical-halo` |
+| Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist; top 6 chains, 73,561 flops with the partitions, pass on the placed netlists | scan_flush_route, scan_flush_place |
 | Four-state reset | no control output unknown | pass at both levels (23 and 462 signals) | `make four-state` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` in CI |
 | Mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` in CI |
