@@ -2,9 +2,9 @@
 .. halo_rebuild.rst    Partition rebuilt on the R27 RTL, routed and signed off
 .. ----------------------------------------------------------------------
 
-##################################
+####################################
 Partition rebuild and first sign-off
-##################################
+####################################
 
 The partition was built again from synthesis on the RTL with the R27 fix
 of ``hxu_merge`` (the partition is not idle in the cycle in which a

@@ -2,9 +2,9 @@
 .. top_clock.rst    Top clock tree and first global routes
 .. ----------------------------------------------------------------------
 
-#######################
+########################
 Top clock tree and route
-#######################
+########################
 
 The top's clock stage (``flow/hxu_top/clock.tcl``) builds its own tree.
 Two trunks of BUFx16f repeaters carry ``clk_core`` from its port along the
