@@ -12,6 +12,16 @@ line-buffer beat is taken), with the flow of commit a9190a1, by
 ``make gds-halo`` in ``build/hxu_halo``. Detailed routing ran with nine
 threads beside the top's runs, every other stage with eight.
 
+Before the rebuild, the groups logic, layout, decks and timing of
+``signoff run`` were tried on the routed block of the older RTL (run
+halo_signoff_old, with ``-D build=`` on that build folder). Every check
+passed but slack, electrical, routing and clocks, whose misses the new
+stages then address: setup -4.7 ps at SS and hold -16.7 ps at FF on the
+strap input, Liberty's slew limit on 28 pins at SS, the router's one M4
+short, and the clock slew at typical on four register clock pins (71.7 ps against 60 ps, 81.2 ps at SS), which set
+the ECO stage's 65 ps limit at SS. The ``rtl`` check also flagged
+``idle_q``, the register that the R27 fix changes.
+
 1. Stages
 =========
 
@@ -58,6 +68,15 @@ runs. Its misses are those of the routed database:
 
 Hold, which the flow's own extraction put at -3.7 ps at FF on the
 configuration and strap inputs, passes in sign-off.
+
+``gatesim`` failed in that run from every random start, on the first edge,
+at an assertion of the top's east aggregator (the partitions are simulated
+inside the top's bench). The reset synchronisers have no asynchronous
+clear, so the core reset reaches the registers on the third edge, and the
+assertions read the registers' start-up contents before then. The bench
+now holds assertions off for the first six core edges. Run
+halo_gatesim_bench (``--only bench,gatesim`` on the same block) then passed
+15 of 15 bench items and 24 of 24 gate-level items.
 
 3. ECO stage
 ============

@@ -38,6 +38,8 @@ top_place_regions            hxu_top  placement    +61.2    0.0       -9.8      
 top_cts_stock                hxu_top  clock tree   -        -         -966       -        -     71.4% util   Top placement
 flat_place                   both     placement    +61.2    0.0       -9.8       -        -     -            Flat timing of the placed levels
 scan_flush_place             both     placement    -        -         -          -        -     -            Flat timing of the placed levels
+halo_signoff_old             hxu_halo sign-off     -4.7     -8.5      -16.7      -        1     -            Partition rebuild and first sign-off
+halo_gatesim_bench           hxu_halo sign-off     -        -         -          -        -     -            Partition rebuild and first sign-off
 halo_r27_place               hxu_halo placement    +26.2    0.0       -44.5      -        -     -            Partition rebuild and first sign-off
 halo_r27_cts                 hxu_halo clock tree   -2.7     -2.7      -2.3       -        -     50.7% util   Partition rebuild and first sign-off
 halo_r27_grt                 hxu_halo global route +4.8     0.0       -5.2       0        -     50.9% util   Partition rebuild and first sign-off
