@@ -44,6 +44,14 @@ set_timing_derate -late  1.10 -cell_delay [get_cells u_halo_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
+# The partition's timing model gives its input pins no slew limit, so
+# without a design limit repair_design leaves a net whose only loads are
+# partition pins unbuffered: on the top's global route (run top_grt_split)
+# one INVx4 drove cfg_groups[2] to all eight partitions over 1,668 um of
+# wire, 4,999 ps of slew at the far pin. The limit is Liberty's 320 ps of
+# the cells that those pins drive inside the partition.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set fab_clock  [at_mean_arrival clk_fab]
