@@ -28,7 +28,18 @@ write_db $build/grt.before_repair.odb
 repair_on_global_route
 absorb_into_regions
 detailed_placement -max_displacement {80 70}
-end_global_repair $reports
+# The first route clears a few overflowed edges in the east aggregator's
+# densest corner only in its extra iterations (12 in run
+# top_grt_slewlimit). The incremental route after the repair's 192 new
+# cells does not run them and stopped there with GRT-0116, so the top
+# leaves what remains to the detailed router and reports it.
+end_global_repair $reports -allow_congestion
+set overflow_edges [congestion_report_count $reports/grt.congestion_repair.rpt]
+if {$overflow_edges < 0} {
+  utl::info FLW 323 "the incremental route wrote no congestion report"
+} else {
+  utl::info FLW 323 "$overflow_edges overflowed edges left to the detailed router"
+}
 
 write_stage_reports $reports grt
 write_db $build/grt.odb

@@ -237,9 +237,24 @@ proc route_globally_and_repair {reports {slew_margin 0}} {
   repair_on_global_route $slew_margin
 }
 
-proc end_global_repair {reports} {
+# Overflowed edges in a congestion report of the global router, or -1
+# where the router wrote none
+proc congestion_report_count {file} {
+  if {![file exists $file]} {
+    return -1
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^violation type: } [read $handle]]
+  close $handle
+  return $count
+}
+
+# Extra arguments go to the end of the incremental route (-allow_congestion
+# where a block leaves a few overflowed edges to the detailed router)
+proc end_global_repair {reports args} {
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/grt.congestion_repair.rpt
+  file delete $reports/grt.congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $reports/grt.congestion_repair.rpt {*}$args
   global_connect
 
   # The kit has no antenna rules, so this must find nothing
