@@ -218,3 +218,93 @@ database, and whether the slews on the routed block meet the limit is not
 known. The route stage now stops the router after its 36th iteration and
 leaves what remains to the ECO stage's rounds, which reroute the nets of
 every violation.
+
+7. Rebuild with the route stopped at its 36th iteration
+=======================================================
+
+The build folder was lost again, and the partition was built from
+synthesis by ``make abstract-halo-grt route-halo`` (run halo_r30, at nine
+threads for the route beside the top's six). Synthesis, placement, clock
+tree and global route repeated the figures of halo_r29 (placement +26.2 ps
+with ideal clocks; clock tree -2.7 ps at SS and -2.3 ps at FF; global
+route +4.7 ps and -5.2 ps, 30,994 instances, 50.9%). The detailed route
+(run halo_r30_route) went from 16,332 violations after the first
+iteration to 81 after the seventh, 5 after the twenty-sixth and 2 after
+the thirty-second, and stopped as set after the 36th (numbered 0 to 35)
+with 2: two M4 shorts beside ``g_link[0].u_edge_buffer.u_ram.g_half[0]
+.u_macro``, one between ``VDD`` and ``clknet_0_g_link[0].u_rx.gated_clk[4]``
+and one between the macro and ``net3660``. The route stage took 4,580 s
+(1 h 15 min in the router), at a peak of 28.6 GB; the stubborn-tile
+iterations, from the eighth on, raised the router's memory from 10 to
+26 GB.
+
+ECO stage (run halo_r30_eco, not finished)
+------------------------------------------
+
+On the router's extraction the block read setup -24.4 ps at SS (TNS
+-75.4 ps) and hold -2.5 ps at FF. The stage repaired one slew, added 42
+hold buffers, left the same three configuration-register hold endpoints
+limited by setup, and gave 76 cells added, 4 resized and 172 nets to
+route. Its detailed route then stopped twice with DRT-1231 (a pin without
+access point: ``g_link[1].u_rx.g_entry[5].entry_q[97]_reg/SI`` on net
+``_04964_`` in the second iteration, then net ``_05107_``), and the stage's
+retry destroyed those nets' wires and routed again each time. The M1
+metal-spacing count of each attempt's first iteration doubled from one
+attempt to the next (80, 160, 240), although the router lays no M1 wire;
+the third attempt stood at 971 violations from about its sixteenth
+iteration to its thirty-first (160 of them M1 spacing, 426 M2 spacing),
+each iteration taking about 78 s on one thread. It was stopped there,
+after 64 minutes, so that the block could be finished in the session: at
+the router's 64 iterations and the stage's four DRC rounds it would not
+have ended clean. Why the aborted routes leave M1 violations that grow
+with each retry was not found; the stage's retry after DRT-1231 is the
+first suspect, since halo_r27_eco, which needed no retry, routed clean.
+
+Block finished without the ECO stage (run halo_noeco)
+-----------------------------------------------------
+
+The routed database was finished in a separate build folder,
+``build/halo_noeco``, a copy of the build with ``route.odb`` standing as
+the ECO stage's output and its stamp taken from the committed ECO script,
+so that ``make HALO=build/halo_noeco gds-halo abstract-halo`` ran the swap
+stage, fill, GDS, picture and the three views from the committed scripts.
+The swap stage took 38 cells to SLVT: setup +2.2 ps at SS (TNS 0), hold
+-2.5 ps at FF on the flow's extraction, no wire changed.
+
+``make HALO=build/halo_noeco scan-flush-halo check-physical-halo`` passed:
+four chains, 7,113 flops, 1,940 cycles; SLVT share 6.6%; the 1,696 port
+registers at 155.9 to 176.0 ps at SS, 14.9 ps from their mean (8.0 ps at
+FF).
+
+The whole ``signoff run signoff/hxu_halo.toml -D build=build/halo_noeco``
+(run halo_signoff_noeco, without ``--record``, since the block did not
+come from make's own chain) gave:
+
+============== ============================================================
+Result         Checks
+============== ============================================================
+pass           lock, design, placement, size, structure, bench, grid,
+               crossings, coverage, macros, equiv, parasitics, corners,
+               mutants, rtl, drc, gatesim, exceptions, constrained,
+               clocks, sdc, power, ir, record
+fail           routing (the route's 2 M4 shorts), lvs (the short of
+               ``VDD`` to ``clknet_0_g_link[0].u_rx.gated_clk[4]``),
+               slack (setup -0.9 ps at SS, ``cfg_load`` to ``load_q_reg/D``,
+               1 of 14,890 endpoints)
+open           electrical: 7 pins over Liberty's 320 ps at SS, worst
+               338.4 ps at ``g_link[0].u_rx.g_entry[3].u_gate.u_icg/SE``,
+               in both modes; none at typical or FF (worst 309.7 and
+               316.3 ps)
+not applicable frozen, antenna (the kit has no rules), rebuilt, levels,
+               goals, faults
+============== ============================================================
+
+Hold is +1.3 ps over 31,276 endpoints, power 75.94 mW, cell area
+4,697.7 um2, wire 287,550 um. Against halo_signoff_final, the slew
+repair at the global route took the SS misses from 17 pins (worst
+470 ps) to 7 (worst 338 ps), and those at typical and FF to none. The
+seven pins left are clock-gate scan-enable inputs, which the flow holds
+by case analysis, so that ``repair_design`` does not see them; the swap
+stage takes such drivers to SLVT only where a failing path crosses them.
+The block is not clean: its shorts come from the route, which without the
+ECO stage's rounds has no step that mends them.

@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------
 
 source flow/hxu_top/stage.tcl
+# The top's detailed route runs alone on the machine's 15 cores once the
+# partition is finished
+set_thread_count 14
 read_kit_lefs
 read_lef $halo_views/$halo_master.lef
 read_db $build/grt.odb
