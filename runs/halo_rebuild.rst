@@ -250,8 +250,8 @@ access point: ``g_link[1].u_rx.g_entry[5].entry_q[97]_reg/SI`` on net
 ``_04964_`` in the second iteration, then net ``_05107_``), and the stage's
 retry destroyed those nets' wires and routed again each time. The M1
 metal-spacing count of each attempt's first iteration doubled from one
-attempt to the next (80, 160, 240), although the router lays no M1 wire;
-the third attempt stood at 971 violations from about its sixteenth
+attempt to the next (80, 160, 240), where the first route had 67 that
+it cleared; the third attempt stood at 971 violations from about its sixteenth
 iteration to its thirty-first (160 of them M1 spacing, 426 M2 spacing),
 each iteration taking about 78 s on one thread. It was stopped there,
 after 64 minutes, so that the block could be finished in the session: at

@@ -90,4 +90,8 @@ halo_signoff_noeco           hxu_halo sign-off     -0.9     -0.9      +1.3      
 top_cts_slewlimit            hxu_top  clock tree   +11.5    0.0       +9.1       -        -     67.2% util   Top slew limit and first detailed route
 top_grt_slewlimit            hxu_top  global route +12.4    -         -6.4       stopped  -     -            Top slew limit and first detailed route
 top_grt_allow                hxu_top  global route -253.0   -8,971    -0.9       -        -     67.3% util   Top slew limit and first detailed route
+top_route_first              hxu_top  detail route -        -         -          -        53    -            Top slew limit and first detailed route
+top_finish_first             hxu_top  finish, GDS  -202.7   -9,573    -40.0      -        53    67.3% util   Top slew limit and first detailed route
+flat_route_first             both     flat timing  -202.7   -         -45.8      -        -     -            Top slew limit and first detailed route
+top_signoff_first            hxu_top  sign-off     -        -         -          -        -     -            Top slew limit and first detailed route
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

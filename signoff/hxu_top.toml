@@ -5,6 +5,10 @@
 include = ["signoff/hxu_top.limits.toml", "signoff/hxu_top.bumps.toml"]
 design  = "design.json"
 
+# The top holds about 67,000 instances and eight partitions: every tool
+# gets three times its default time-out
+patience = 3
+
 # The partition's views: the routed ones by default, those of the placed
 # partition for an early run (-D halo_views=build/hxu_halo/abstract_place)
 # Build folders, which a trial run may point elsewhere (-D top=...)

@@ -150,6 +150,11 @@ set partition_arrival [expr {$register_arrival - $partition_insertion}]
 utl::info FLW 320 [format "farthest partition pins at %.1f ps, latest region at %.1f ps: partition pins to %.1f ps, registers to %.1f ps" \
   $farthest_partition $latest_region $partition_arrival $register_arrival]
 
+# Each round adds as many buffers as the gap holds nominal steps, and a
+# buffer's delay on its real load differs from the step, so a gap can take
+# more than one round. Eight rounds is a bound, not a target: in run
+# top_cts_slewlimit every padding ended by its third round, which added
+# nothing.
 pad_clock_drivers $partition_taps $partition_arrival $clock_pad_tolerance $clock_pad_buffer $clock_pad_step 8
 pad_clock_drivers $register_taps $register_arrival $clock_pad_tolerance $clock_pad_buffer $clock_pad_step 8
 set gates {}

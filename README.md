@@ -14,18 +14,28 @@ with end-to-end credits, and the AHB-Lite register block.
 
 The design is **not signed off**. The partition is built to GDS from
 committed files by `make gds-halo`, through an ECO stage and a
-threshold-voltage swap on the routed block, and its whole `signoff run`
-passes every check but electrical: Liberty's 320 ps slew limit is missed on
-17 pins at SS. The top has its own clock tree, now built and padded on
-wire estimates that match its global route within about 25 ps, and a
-global route without overflow, on whose parasitics its registers meet
-within 51 ps at SS. After the global route's repair, hold passes at FF
-(+4.6 ps) and setup misses by 302 ps on the configuration fan-out. The
-top has no detailed route, GDS or sign-off run, and no flat timing of
-routed netlists exists. Its partition pins
-stand at about 430 ps, over the plan's 0.20 ns, which the trunk from the
-clock port at the die's east edge cannot meet at SS. The RTL is frozen (see below). Every
-miss is listed in `signoff/pending`.
+threshold-voltage swap on the routed block. Its last whole `signoff run`
+from that chain (halo_signoff_final) passed every check but electrical:
+Liberty's 320 ps slew limit was missed on 17 pins at SS. The latest
+rebuild (halo_r30) now repairs slews at the global route, but its ECO
+stage did not end (DRT-1231 retries, then 971 violations). The routed
+block was finished without it, and its whole run (halo_signoff_noeco)
+fails routing and lvs on the route's 2 M4 shorts and setup by 0.9 ps.
+Only 7 clock-gate scan-enable pins stay over the slew limit at SS (worst
+338 ps), and none at typical or FF. The top has its own clock tree,
+padded on wire estimates that match its global route within about
+25 ps. Its SDC now gives the partition pins a slew limit, which the
+partition's timing model lacks, so the configuration fan-out is
+buffered. Its global route (top_grt_allow) leaves setup at -253 ps SS in
+the east aggregator's congested corner and hold at -0.9 ps FF. The top's first detailed route (top_route_first) was
+stopped as set after iteration 8 with 53 violations, and the finished top
+reads setup -202.7 ps at SS and hold -40.0 ps at FF; its GDS holds the
+partitions' GDS. Flat timing of both levels' routed netlists and SPEF now
+exists (flat_route_first). The top's sign-off run so far covers only some
+checks.
+Its partition pins stand at about 430 ps, over the plan's 0.20 ns, which
+the trunk from the clock port at the die's east edge cannot meet at SS.
+The RTL is frozen (see below). Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,7 +48,13 @@ commits a9190a1 (through the ECO stage) and 3496077 (swap stage), and
 halo_signoff_final ran on commit 3496077. The top runs top_cts_split and
 top_grt_split come from commit c3e8b96, on the views of the partition's
 global route (halo_r29, flow of commit 148ec73); top_place_regions, scan_flush_place
-and flat_place come from commits e1c2421 and 7569e5d. The macro Liberty
+and flat_place come from commits e1c2421 and 7569e5d. The partition run
+halo_r30 was built through its route by the flow of commit ba8587e, and
+halo_noeco and halo_signoff_noeco finished and judged it on commit
+4784dea. The top runs top_cts_slewlimit and top_grt_allow come from
+commit 4784dea (SDC of commit 4ce4f5f), on the views of halo_r30's global
+route; top_route_first, top_finish_first and flat_route_first from commit
+b58e937, the top's GDS with the partition GDS of halo_noeco. The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -47,16 +63,20 @@ view is typical only, so every figure that rests on it is an estimate.
 | Tap to line-buffer latency (`bench_latency_cycles`) | 11 cycles | 9 (neighbour 7, corner 9) | bench `+test=latency` |
 | Cluster-edge pin to NoC port (`bench_noc_latency_cycles`) | 4 cycles | 4 (west 4, east 3) | bench `+test=latency` |
 | Partition cells, plan 26,000 | 52,000 ceiling | 24,614 synthesised (7,113 flip-flops), 31,015 routed | halo_r27_place, halo_r27_swap |
-| Top cells, plan 20,000 | 40,000 | 44,060 synthesised (16,657 flip-flops), 65,289 instances after the tree (3,949 hold buffers), open | top_place_regions, top_cts_split |
+| Top cells, plan 20,000 | 40,000 | 44,060 synthesised (16,657 flip-flops), 65,814 instances after the tree, 67,329 after the global route's repair, open | top_place_regions, top_cts_slewlimit, top_grt_allow |
 | Partition placed WNS | about -50 ps | +26.2 ps | halo_r27_place |
 | Top placed WNS | about -50 ps | +60.9 ps, TNS 0 | top_place_spine |
 | Partition after clock tree | met | setup -2.7 ps, hold -2.3 ps at FF | halo_r27_cts |
 | Partition after global route | met, no overflow | setup +4.8 ps, hold -5.2 ps at FF, 0 overflow | halo_r27_grt |
-| Partition detailed route | no violation | 1 after routing (7,529 s), 0 after the ECO stage (4,880 s); the rebuild halo_r29 had 2 from the 33rd iteration on and had not ended when last read | halo_r27_route, halo_r27_eco, halo_r29_route |
+| Partition detailed route | no violation | 1 after routing (7,529 s), 0 after the ECO stage (4,880 s); the rebuild halo_r30 stopped as set after 36 iterations with 2 M4 shorts (4,580 s), and its ECO stage did not end (971 violations after DRT-1231 retries) | halo_r27_route, halo_r27_eco, halo_r30_route, halo_r30_eco |
 | Partition routed timing | met | setup +14.9 ps SS, TNS 0, hold -3.2 ps FF (flow's extraction) | halo_r27_swap |
 | Partition sign-off, whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
-| Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate) and 426.7 to 434.1 ps (global route), over the plan; registers 641.8 to 696.3 ps at SS, 331.3 to 413.4 ps at FF; setup +13.0 ps, hold +9.1 ps FF | top_cts_split, top_grt_split |
-| Top global route | no overflow | 0 overflow; before repair setup -411.2 ps, hold -23.0 ps FF; after repair setup -302.4 ps SS (configuration fan-out), TNS -6.0 ns, hold +4.6 ps FF, 66,783 instances, open | top_grt_split |
+| Partition sign-off, rebuild without the ECO stage | SIGNOFF PASS | fails routing and lvs (the route's 2 M4 shorts) and slack (setup -0.9 ps, 1 endpoint); electrical 7 clock-gate scan-enable pins over 320 ps at SS (worst 338 ps), none at TT and FF; hold +1.3 ps, 75.94 mW | halo_signoff_noeco |
+| Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate) and 428.0 to 434.7 ps (global route), over the plan; registers 641.8 to 696.3 ps at SS (estimate), 666.6 to 724.6 ps SS and 340.1 to 440.0 ps FF on the global route; setup +11.5 ps, hold +9.1 ps FF after the tree | top_cts_slewlimit, top_grt_allow |
+| Top global route | no overflow | 0 overflow after 12 extra iterations; before repair setup -141.0 ps, hold -21.7 ps FF; the repair met setup (+12.4 ps) and the incremental route after it, which allows overflow now, left setup -253.0 ps SS (TNS -9.0 ns, east aggregator's congested corner), hold -0.9 ps FF | top_grt_slewlimit, top_grt_allow |
+| Top detailed route | no violation | 53 after iteration 8, where the route stage stops it (1 h 42 min at 14 threads) | top_route_first |
+| Top routed timing | met | setup -202.7 ps SS (TNS -9.6 ns), hold -40.0 ps FF (TNS -15.3 ns) | top_finish_first |
+| Flat timing, routed netlists | met | func: setup -202.7 ps SS (-67.0 ps across partition edges), hold -45.8 ps FF across edges; shift hold -57.0 ps SS, -36.5 ps FF | flat_route_first |
 | Flat timing, placed netlists | met | setup +61.2 ps SS, hold -9.8 ps FF (top-internal); across edges +144.0 / +13.3 ps | flat_place |
 | Plain channels, top | at most 12 um | 11.97 um | top_place_regions, `make check-physical-top` |
 | Partition utilisation | 52% | 50.9% routed | halo_r27_route |
