@@ -93,5 +93,5 @@ top_grt_allow                hxu_top  global route -253.0   -8,971    -0.9      
 top_route_first              hxu_top  detail route -        -         -          -        53    -            Top slew limit and first detailed route
 top_finish_first             hxu_top  finish, GDS  -202.7   -9,573    -40.0      -        53    67.3% util   Top slew limit and first detailed route
 flat_route_first             both     flat timing  -202.7   -         -45.8      -        -     -            Top slew limit and first detailed route
-top_signoff_first            hxu_top  sign-off     -        -         -          -        -     -            Top slew limit and first detailed route
+top_signoff_first            hxu_top  sign-off     -202.7   -9,682    -75.1      -        -     -            Top slew limit and first detailed route
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

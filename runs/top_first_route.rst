@@ -192,7 +192,31 @@ left. Results, as far as the run had come:
   57 unread inputs (``ahb_haddr[0]`` and more) not yet listed under
   ``[[allow]]`` with their reasons.
 
-Routing, parasitics, corners, slack, clocks and electrical had not
-reported when this record was written; their pending rows carry the
-figures of the flow's own reports above (53 routing violations, setup
--202.7 ps, hold -40.0 ps) or say that they were not run.
+After 1,667 s it had also reported:
+
+* pass: corners (its pending row removed);
+* open: slack, setup -202.7 ps at SS (199 of 39,537 endpoints) and hold
+  -75.1 ps at FF (5,818 endpoints, ``u_halo_s0/west_tx_flit[120]`` into
+  ``u_aggr_west`` link entries) and -55.6 ps at SS, on the partition views
+  of halo_noeco, where the flow's own report on the global route's views
+  read -40.0 ps; electrical, 2,065 pins over 320 ps at SS (worst 871.7 ps
+  at ``u_aggr_east/_6532_/A1``), 80 at TT and 75 at FF, and 8 to 9 pins
+  over capacitance; parasitics, 2,424 of 63,019 loaded nets, the top's
+  port nets, only partly annotated.
+
+Routing and clocks had not reported when this record was written (the
+run was still going at the session's landing time).
+
+6. Own checks on the routed top
+===============================
+
+``make HALO=build/halo_noeco CHECKS=build/checks_noeco scan-flush-top
+check-physical-top``: the scan flush passed (6 chains, 73,561 flops
+with the partitions', 16,601 cycles, 1,530 s). The physical check failed
+one item: it reads the partition clock pins at 223.5 ps at SS, all equal,
+against the 200 ps budget. The flow's own report puts them at 425.9 to
+469.1 ps; why the check reads an equal 223.5 ps at every pin was not
+found. It passed the rest: SLVT share 22.8% (limit 28%), port registers
+within 5.3 ps (clk_core) and 1.2 ps (clk_fab) of their mean at SS,
+plain channels 11.97 um, and the keep-out (no cell, no wire below M6,
+blockages on every layer below M6).

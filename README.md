@@ -31,8 +31,9 @@ the east aggregator's congested corner and hold at -0.9 ps FF. The top's first d
 stopped as set after iteration 8 with 53 violations, and the finished top
 reads setup -202.7 ps at SS and hold -40.0 ps at FF; its GDS holds the
 partitions' GDS. Flat timing of both levels' routed netlists and SPEF now
-exists (flat_route_first). The top's sign-off run so far covers only some
-checks.
+exists (flat_route_first). The top's first sign-off run took only some checks: equiv, grid,
+placement, macros and corners pass; slack, electrical (2,065 slew pins
+at SS), parasitics and structure are open.
 Its partition pins stand at about 430 ps, over the plan's 0.20 ns, which
 the trunk from the clock port at the die's east edge cannot meet at SS.
 The RTL is frozen (see below). Every miss is listed in `signoff/pending`.
@@ -80,7 +81,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Flat timing, placed netlists | met | setup +61.2 ps SS, hold -9.8 ps FF (top-internal); across edges +144.0 / +13.3 ps | flat_place |
 | Plain channels, top | at most 12 um | 11.97 um | top_place_regions, `make check-physical-top` |
 | Partition utilisation | 52% | 50.9% routed | halo_r27_route |
-| SLVT share | at most 28% | partition 6.6% finished, top 19.0% placed | halo_r27_swap and top_place_regions, `make check-physical-halo`, `check-physical-top` |
+| SLVT share | at most 28% | partition 6.6% finished, top 22.8% routed | halo_noeco and top_finish_first, `make check-physical-halo`, `check-physical-top` |
 | Partition port registers | within 50 ps of the mean arrival | 155.9 to 176.0 ps at SS (14.9 ps from the mean), 8.0 ps at FF | halo_r27_swap, `make check-physical-halo` |
 | Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist; top 6 chains, 73,561 flops with the partitions, pass on the placed netlists | scan_flush_route, scan_flush_place |
 | Four-state reset | no control output unknown | pass at both levels (23 and 462 signals) | `make four-state` |
