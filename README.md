@@ -12,9 +12,10 @@ with end-to-end credits, and the AHB-Lite register block.
 
 ![Routed partition hxu_halo (run halo_r27_swap): macro row across the middle, M2 to M5](doc/images/hxu_halo_route.png)
 
-The design is **not signed off**. The partition is built to GDS from
-committed files by `make gds-halo`, through an ECO stage and a
-threshold-voltage swap on the routed block. Its last whole `signoff run`
+The design is **not signed off**. The partition's flow, `make gds-halo`,
+runs through an ECO stage and a threshold-voltage swap on the routed
+block to GDS; in the latest rebuild the ECO stage did not end, so from
+committed files it does not reach GDS now. Its last whole `signoff run`
 from that chain (halo_signoff_final) passed every check but electrical:
 Liberty's 320 ps slew limit was missed on 17 pins at SS. The latest
 rebuild (halo_r30) now repairs slews at the global route, but its ECO
