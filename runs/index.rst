@@ -83,6 +83,7 @@ top_grt_m45                  hxu_top  global route -189.5   -15,914   -104.0    
 top_cts_split                hxu_top  clock tree   +13.0    0.0       +9.1       -        -     67.1% util   Top clock tree on the global route
 top_grt_split                hxu_top  global route -302.4   -6,000    +4.6       0        -     67.2% util   Top clock tree on the global route
 top_cts_hold40               hxu_top  clock tree   +13.2    0.0       -          -        -     -            Top clock tree on the global route
+halo_r30_grt                 hxu_halo global route +4.7     0.0       -5.2       0        -     50.9% util   Partition rebuild and first sign-off
 halo_r30_route               hxu_halo detail route -        -         -          -        2     50.9% util   Partition rebuild and first sign-off
 halo_r30_eco                 hxu_halo ECO          -        -         -          -        971   -            Partition rebuild and first sign-off
 halo_noeco                   hxu_halo swap, GDS    +2.2     0.0       -2.5       -        2     50.9% util   Partition rebuild and first sign-off
@@ -90,6 +91,7 @@ halo_signoff_noeco           hxu_halo sign-off     -0.9     -0.9      +1.3      
 top_cts_slewlimit            hxu_top  clock tree   +11.5    0.0       +9.1       -        -     67.2% util   Top slew limit and first detailed route
 top_grt_slewlimit            hxu_top  global route +12.4    -         -6.4       stopped  -     -            Top slew limit and first detailed route
 top_grt_allow                hxu_top  global route -253.0   -8,971    -0.9       -        -     67.3% util   Top slew limit and first detailed route
+top_route_six                hxu_top  detail route -        -         -          -        -     -            Top slew limit and first detailed route
 top_route_first              hxu_top  detail route -        -         -          -        53    -            Top slew limit and first detailed route
 top_finish_first             hxu_top  finish, GDS  -202.7   -9,573    -40.0      -        53    67.3% util   Top slew limit and first detailed route
 flat_route_first             both     flat timing  -202.7   -         -45.8      -        -     -            Top slew limit and first detailed route
