@@ -94,8 +94,9 @@ after it.
 =======================
 
 The route stage now stops the router after ``-droute_end_iter 8``. The
-first try ran at six threads beside the partition's runs and was stopped
-in its first iteration once the partition was finished; the stage now
+first try (run top_route_six) ran at six threads beside the partition's
+runs and was stopped in its first iteration (50% done after 15 min 41 s,
+16,540 violations) once the partition was finished; the stage now
 pins 14 threads, as it runs alone (run top_route_first, commit b58e937).
 The router ran nine iterations, numbered 0 to 8, none of them
 stubborn-tile passes, in 1 h 42 min, at a peak of 23.4 GB:
