@@ -53,7 +53,7 @@ HALO_STAGE           := flow/hxu_halo/stage.tcl flow/lib/backend.tcl
 HALO_CLOCK_IN        := flow/hxu_halo/clock.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_GLOBAL_ROUTE_IN := flow/hxu_halo/global_route.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_ROUTE_IN        := flow/hxu_halo/route.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP)
-HALO_ECO_IN          := flow/hxu_halo/eco.tcl flow/lib/eco.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
+HALO_ECO_IN          := flow/hxu_halo/eco.tcl flow/hxu_halo/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_SWAP_IN         := flow/hxu_halo/swap.tcl flow/lib/eco.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_FINISH_IN       := flow/hxu_halo/finish.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_ABSTRACT_IN     := flow/hxu_halo/abstract.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
@@ -88,10 +88,25 @@ $(HALO)/grt.odb: $(HALO)/cts.odb $(HALO)/stamps/global_route
 $(HALO)/route.odb: $(HALO)/grt.odb $(HALO)/stamps/route
 	$(call halo_stage,route)
 
-# Timing, slew and DRC repair on the routed block, whose database is
-# written only when no violation is left
+# After an ECO stage's edits, its detailed routes, one session each
+# (eco_route.tcl), which leaves BUILD/eco.continue while another pass is
+# due: four DRC rounds and three reruns after pins without access make at
+# most eight passes. Environment, build folder and level.
+ECO_PASSES := 8
+define eco_passes
+	@for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  $(1) $(OPENROAD) -no_init -exit flow/$(3)/eco_route.tcl > $(2)/logs/eco_route_$$pass.log 2>&1 \
+	    || { tail -20 $(2)/logs/eco_route_$$pass.log; exit 1; }; \
+	  [ -e $(2)/eco.continue ] || exit 0; \
+	done; \
+	echo "ECO route: no result after $(ECO_PASSES) passes"; exit 1
+endef
+
+# Timing, slew and DRC repair on the routed block. What its last DRC round
+# leaves is reported and goes on to sign-off.
 $(HALO)/eco.odb: $(HALO)/route.odb $(HALO)/stamps/eco
 	$(call halo_stage,eco)
+	$(call eco_passes,$(HALO_ENV),$(HALO),hxu_halo)
 
 # Threshold-voltage swaps for the setup misses that the ECO's route left,
 # which keep every wire

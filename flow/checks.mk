@@ -27,17 +27,23 @@ four-state:
 # ----------------------------------------------------------------------
 
 # The DRC report parser of the ECO stage must read a good report and
-# refuse a truncated or garbled one
+# refuse a truncated or garbled one, and its state reader must read a good
+# state file and refuse one with an unparsed line or a missing key
 .PHONY: check-eco-parser
 check-eco-parser:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	for case in sources:read truncated:refused garbled:refused; do \
+	for case in drc_sources:read drc_truncated:refused drc_garbled:refused \
+	            state_good:read state_unparsed:refused state_nokey:refused; do \
 	  name=$${case%%:*}; expected=$${case##*:}; \
+	  case $$name in \
+	    drc_*)   file=tests/cases/eco_$$name.rpt; reader=read_drc_report ;; \
+	    state_*) file=tests/cases/eco_$$name.txt; reader=read_eco_state ;; \
+	  esac; \
 	  if $(OPENROAD) -no_init -exit /dev/stdin > $(CHECKS)/eco_parser_$$name.log 2>&1 \
-	       <<< "source flow/lib/eco.tcl; puts \"violations [llength [read_drc_report tests/cases/eco_drc_$$name.rpt]]\""; \
+	       <<< "source flow/lib/eco.tcl; puts \"entries [llength [$$reader $$file]]\""; \
 	  then result=read; else result=refused; fi; \
 	  if [ $$result = $$expected ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-	  echo "$$verdict  eco_drc_$$name.rpt $$result, expected $$expected"; \
+	  echo "$$verdict  $$file $$result, expected $$expected"; \
 	done; \
 	exit $$status

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Halo partition timing and DRC rounds on the routed block
+# eco.tcl    Halo partition timing repair on the routed block
 # ----------------------------------------------------------------------
 
 source flow/hxu_halo/stage.tcl
@@ -9,11 +9,6 @@ source flow/lib/eco.tcl
 # ECO settings
 # ----------------------------------------------------------------------
 
-# Detailed routes after the timing round, and reruns of one route after
-# a pin without access
-set eco_drc_rounds     4
-set eco_access_retries 2
-
 # Clock pin slew at SS. Sign-off holds it to 60 ps at the typical corner,
 # where a routed leaf net read 71.7 ps against 81.2 ps at SS.
 set eco_clock_slew 65.0
@@ -21,6 +16,9 @@ set eco_clock_slew 65.0
 # Data slew target of the repairs, in percent below Liberty's limit
 # (320 ps at SS gives 272 ps)
 set eco_slew_margin 15
+
+# Held at 0 in the functional mode's SDC
+set test_inputs {scan_en test_mode}
 
 set eco_threads $thread_count
 if {[info exists ::env(ECO_THREADS)]} {
@@ -39,16 +37,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 
 set reports $build/reports
-set route_violations [read_drc_report $reports/route.drc.rpt]
-
-extract_keeping_wires $platform_dir/rcx_patterns.rules $build/eco.before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.before.spef
-}
-
-write_stage_summary $reports/eco.before_repair.txt {slow fast}
-set before [dict create setup [scene_slack slow max] hold [scene_slack fast min] \
-  drc [llength $route_violations]]
+set routed [read_routed_block $build $reports $platform_dir/rcx_patterns.rules]
+set route_violations [dict get $routed violations]
 
 # ----------------------------------------------------------------------
 # Timing round
@@ -64,81 +54,27 @@ global_route -start_incremental
 # buffer's 40 fF wire, and 14 scan-enable pins of one OR2 with 28 loads),
 # so the target stands below the limit. The second pass takes the slews
 # that the timing repair's resizing leaves.
-repair_design -slew_margin $eco_slew_margin
+repair_design_with_test_inputs $test_inputs $eco_slew_margin
 upsize_clock_drivers $eco_clock_slew 3
 repair_setup_and_hold
 mend_hold_endpoints $input_hold_cell {*}$input_hold_delays $hold_margin $setup_margin 3
-repair_design -slew_margin $eco_slew_margin
+repair_design_with_test_inputs $test_inputs $eco_slew_margin
 
 lassign [changed_insts $snapshot] added resized
 legalise_changed [concat $added $resized]
 global_connect
 
 # The nets of the routed block's own violations are routed again as well
-set rerouted [destroy_wires [concat [changed_nets $snapshot] [violation_nets $route_violations]]]
-global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
-utl::info FLW 420 "[llength $added] cells added, [llength $resized] resized, [llength [lsort -unique $rerouted]] nets to route"
+set rerouted [reroute_changed $snapshot $route_violations $added $resized \
+  -congestion_report_file $reports/eco.congestion.rpt]
 
-lappend rerouted {*}[route_with_access_retry $reports/eco.drc.0.rpt $eco_access_retries]
-set violations [read_drc_report $reports/eco.drc.0.rpt]
-
-# ----------------------------------------------------------------------
-# DRC rounds
-# ----------------------------------------------------------------------
-
-set round 0
-while {[llength $violations] && $round < $eco_drc_rounds} {
-  incr round
-  utl::info FLW 421 "DRC round $round: [llength $violations] violations"
-  lappend rerouted {*}[destroy_wires [violation_nets $violations]]
-  lappend rerouted {*}[route_with_access_retry $reports/eco.drc.$round.rpt $eco_access_retries]
-  set violations [read_drc_report $reports/eco.drc.$round.rpt]
-}
-
-check_antennas -report_file $reports/eco.antennas.txt
-
-# Written before extraction, which drops the router's patches. A block
-# that is not clean is kept apart, so that make never takes it.
-if {[llength $violations]} {
-  write_db $build/eco.failed.odb
-} else {
-  write_db $build/eco.odb
-}
-
-# ----------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
-}
-
-write_stage_reports $reports eco
-set after [dict create setup [scene_slack slow max] hold [scene_slack fast min] \
-  drc [llength $violations]]
-
-set handle [open $reports/eco.before_after.txt w]
-puts $handle [format "%-20s %10s %10s" figure before after]
-foreach {label key index} {
-  wns_setup_slow_ps setup 0
-  tns_setup_slow_ps setup 1
-  wns_hold_fast_ps  hold  0
-  tns_hold_fast_ps  hold  1
-} {
-  puts $handle [format "%-20s %10.1f %10.1f" $label \
-    [lindex [dict get $before $key] $index] [lindex [dict get $after $key] $index]]
-}
-puts $handle [format "%-20s %10d %10d" drc_violations [dict get $before drc] [dict get $after drc]]
-puts $handle [format "%-20s %10s %10d" cells_added - [llength $added]]
-puts $handle [format "%-20s %10s %10d" cells_resized - [llength $resized]]
-puts $handle [format "%-20s %10s %10d" nets_rerouted - [llength [lsort -unique $rerouted]]]
-puts $handle [format "%-20s %10s %10d" drc_rounds - $round]
-close $handle
-
-stage_runtime eco $start
-
-if {[llength $violations]} {
-  utl::error FLW 422 "[llength $violations] DRC violations remain after $round rounds, see $reports/eco.drc.$round.rpt"
-}
+# The detailed routes run in sessions of their own (eco_route.tcl). When
+# they ran in this session (run halo_r30_eco), the first met 80 M1
+# spacing violations, with 80 cells added or resized and no M1 wire, and
+# each rerun after a pin without access met 80 more (160, then 240). A
+# fresh session met the same 80 spacings, between the supply rails and
+# the clock root nets' rule (run halo_eco_passes), so a duplicated view
+# of the edit was not their cause. Each route starts from a written
+# block, and a stop on a pin without access costs one session.
+write_eco_edit $build [dict get $routed before] $added $resized $rerouted
+stage_runtime eco_edit $start

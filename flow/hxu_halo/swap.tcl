@@ -99,17 +99,7 @@ foreach net [[ord::get_db_block] getNets] {
 write_db $build/swap.odb
 
 set after [dict create setup [scene_slack slow max] hold [scene_slack fast min]]
-set handle [open $reports/swap.before_after.txt w]
-puts $handle [format "%-20s %10s %10s" figure before after]
-foreach {label key index} {
-  wns_setup_slow_ps setup 0
-  tns_setup_slow_ps setup 1
-  wns_hold_fast_ps  hold  0
-  tns_hold_fast_ps  hold  1
-} {
-  puts $handle [format "%-20s %10.1f %10.1f" $label \
-    [lindex [dict get $before $key] $index] [lindex [dict get $after $key] $index]]
-}
+set handle [open_before_after $reports/swap.before_after.txt $before $after]
 puts $handle [format "%-20s %10s %10d" cells_swapped - $swapped]
 close $handle
 

@@ -358,6 +358,22 @@ proc changed_insts {snapshot} {
 }
 
 # ----------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------
+
+# The functional mode holds the test inputs at 0 by case analysis, and
+# the shift mode at 1, so repair_design never sees their nets: at SS the
+# partition's clock-gate scan-enable pins read up to 338.4 ps against
+# Liberty's 320 ps in sign-off (run halo_signoff_noeco). The repair runs
+# with the case analysis lifted, which changes no functional path, and
+# puts it back.
+proc repair_design_with_test_inputs {ports slew_margin} {
+  unset_case_analysis [get_ports $ports]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports $ports]
+}
+
+# ----------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------
 
@@ -478,24 +494,110 @@ proc changed_nets {snapshot} {
 # Detailed route
 # ----------------------------------------------------------------------
 
-# Detailed route into a fresh report. A pin without an access point
-# (DRT-1231) stops the router, often on a net that the edit never touched.
-# Those nets lose their wires and the route is run again.
-proc route_with_access_retry {report retries} {
-  set rerouted {}
-  for {set attempt 0} {$attempt <= $retries} {incr attempt} {
-    file delete -force $report
-    set failed [catch {tee -variable log [list detailed_route -output_drc $report -verbose 1]} message]
-    if {!$failed} {
-      return $rerouted
-    }
-    set nets [access_point_nets $log]
-    if {![llength $nets]} {
-      utl::error FLW 417 "detailed route failed: $message"
-    }
-    set names [destroy_wires $nets]
-    utl::warn FLW 418 "no access point on [llength $names] nets, routing again: [join $names { }]"
-    lappend rerouted {*}$names
+# One detailed route into a fresh report, ending after the given
+# iteration. Returns an empty list when the router ended, or the nets of
+# the pins that it found no access point for (DRT-1231), which stop it,
+# often on nets that the edit never touched.
+proc route_once {report last_iteration} {
+  file delete -force $report
+  set failed [catch {tee -variable log [list detailed_route -output_drc $report \
+    -droute_end_iter $last_iteration -verbose 1]} message]
+  if {!$failed} {
+    return {}
   }
-  utl::error FLW 419 "detailed route still finds pins without access after $retries retries"
+  set nets [access_point_nets $log]
+  if {![llength $nets]} {
+    utl::error FLW 417 "detailed route failed: $message"
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------
+# State between sessions
+# ----------------------------------------------------------------------
+
+# A stage that runs in several sessions keeps its figures and counters in
+# a file, one key and value a line
+proc write_eco_state {file state} {
+  set handle [open $file w]
+  dict for {key value} $state {
+    puts $handle [list $key $value]
+  }
+  close $handle
+}
+
+proc read_eco_state {file} {
+  if {![file readable $file]} {
+    utl::error FLW 432 "stage state $file is missing"
+  }
+  set handle [open $file r]
+  set state {}
+  foreach line [split [read -nonewline $handle] \n] {
+    if {[llength $line] != 2} {
+      utl::error FLW 433 "$file: unparsed line: $line"
+    }
+    dict set state {*}$line
+  }
+  close $handle
+  foreach key {before added resized rerouted round retries pass} {
+    if {![dict exists $state $key]} {
+      utl::error FLW 434 "$file: no $key"
+    }
+  }
+  return $state
+}
+
+# ----------------------------------------------------------------------
+# Stage frame
+# ----------------------------------------------------------------------
+
+# The routed block's own violations and its timing on the extracted
+# wires at both corners. Returns a dict of the violations and the figures
+# before the repair.
+proc read_routed_block {build reports rules} {
+  set violations [read_drc_report $reports/route.drc.rpt]
+  extract_keeping_wires $rules $build/eco.before.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.before.spef
+  }
+  write_stage_summary $reports/eco.before_repair.txt {slow fast}
+  return [dict create violations $violations before [dict create \
+    setup [scene_slack slow max] hold [scene_slack fast min] drc [llength $violations]]]
+}
+
+# Removes the wires of the nets that the repair changed and of the
+# routed block's own violations, and ends the incremental global route
+# with the given options. Returns the names of the nets to route.
+proc reroute_changed {snapshot violations added resized args} {
+  set rerouted [lsort -unique [destroy_wires [concat [changed_nets $snapshot] [violation_nets $violations]]]]
+  global_route -end_incremental {*}$args
+  utl::info FLW 420 "[llength $added] cells added, [llength $resized] resized, [llength $rerouted] nets to route"
+  return $rerouted
+}
+
+# The edited block and its state, for the detailed routes that
+# eco_route.tcl runs in sessions of their own
+proc write_eco_edit {build before added resized rerouted} {
+  file delete -force $build/eco.odb $build/eco.continue
+  write_db $build/eco.edit.odb
+  write_eco_state $build/eco.state [dict create before $before \
+    added [llength $added] resized [llength $resized] rerouted $rerouted \
+    round 0 retries 0 pass 0]
+}
+
+# Opens a before-and-after table with its timing rows, for the caller's
+# own rows; returns the channel
+proc open_before_after {file before after} {
+  set handle [open $file w]
+  puts $handle [format "%-20s %10s %10s" figure before after]
+  foreach {label key index} {
+    wns_setup_slow_ps setup 0
+    tns_setup_slow_ps setup 1
+    wns_hold_fast_ps  hold  0
+    tns_hold_fast_ps  hold  1
+  } {
+    puts $handle [format "%-20s %10.1f %10.1f" $label \
+      [lindex [dict get $before $key] $index] [lindex [dict get $after $key] $index]]
+  }
+  return $handle
 }
