@@ -2,7 +2,7 @@
 # top.mk    Cluster top flow, included by the Makefile
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top check-top-floorplan early-top cts-top grt-top route-top \
+.PHONY: synth-top floorplan-top place-top check-top-floorplan early-top cts-top grt-top route-top eco-top \
         final-top gds-top signoff-top
 
 TOP       ?= build/hxu_top
@@ -28,6 +28,8 @@ TOP_STAGE_IN     := flow/hxu_top/stage.tcl flow/hxu_top/regions.tcl flow/lib/bac
 TOP_CLOCK_IN        := flow/hxu_top/clock.tcl flow/lib/clock_tree.tcl $(TOP_STAGE_IN)
 TOP_GLOBAL_ROUTE_IN := flow/hxu_top/global_route.tcl flow/lib/clock_tree.tcl $(TOP_STAGE_IN)
 TOP_ROUTE_IN        := flow/hxu_top/route.tcl $(TOP_STAGE_IN)
+TOP_ECO_IN          := flow/hxu_top/eco.tcl flow/hxu_top/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl \
+                       $(TOP_STAGE_IN)
 TOP_FINISH_IN       := flow/hxu_top/finish.tcl $(TOP_STAGE_IN)
 
 $(TOP)/stamps/%: FORCE
@@ -60,7 +62,13 @@ $(TOP)/grt.odb: $(TOP)/cts.odb $(TOP)/stamps/global_route
 $(TOP)/route.odb: $(TOP)/grt.odb $(TOP)/stamps/route
 	$(call top_stage,route)
 
-$(TOP)/final/hxu_top.odb: $(TOP)/route.odb $(TOP)/stamps/finish
+# Slew, setup and hold repair on the routed top, then detailed routes of
+# the changed nets, one session each (as the partition's ECO stage)
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/stamps/eco
+	$(call top_stage,eco)
+	$(call eco_passes,$(TOP_ENV),$(TOP),hxu_top)
+
+$(TOP)/final/hxu_top.odb: $(TOP)/eco.odb $(TOP)/stamps/finish
 	$(call top_stage,finish)
 
 # The partitions' layout comes from their own stream, the register files
@@ -86,6 +94,9 @@ grt-top: $(TOP)/grt.odb
 	@cat $(TOP)/reports/grt.summary.txt
 
 route-top: $(TOP)/route.odb
+
+eco-top: $(TOP)/eco.odb
+	@cat $(TOP)/reports/eco.before_after.txt
 
 final-top: $(TOP)/final/hxu_top.odb
 	@cat $(TOP)/reports/final.summary.txt
