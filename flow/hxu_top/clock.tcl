@@ -169,8 +169,11 @@ pad_clock_drivers $gates $register_arrival $clock_pad_tolerance $clock_pad_buffe
 # Inner clock nets of the trunks and taps. The nets that the tree builder
 # made below the taps keep the default rule: they are short, and in the
 # regions' rows the double rule took three tracks each, which added 28% to
-# the overflow of a global-route trial.
-create_ndr -name clock_inner -width [list $clock_ndr_layers *2] -spacing [list $clock_ndr_layers *2]
+# the overflow of a global-route trial. The kit's deck bars widths that are
+# an even multiple of the minimum on M6 and M7 (M6.W.3 and M7.W.3, 56
+# markers on the double-width trunks in run top_signoff_whole), so the
+# width is three times the minimum.
+create_ndr -name clock_inner -width [list $clock_ndr_layers *3] -spacing [list $clock_ndr_layers *2]
 set clock_ndr [$block findNonDefaultRule clock_inner]
 set inner_nets {}
 foreach net [inner_clock_nets] {

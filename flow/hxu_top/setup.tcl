@@ -255,7 +255,7 @@ set partition_clock_pairs {
   {u_halo_n3 u_halo_s3}
 }
 
-# Inner clock nets take double width and spacing on M6 and M7.
+# Inner clock nets take triple width and double spacing on M6 and M7.
 set clock_ndr_layers M6:M7
 # Clock wires are estimated with the kit's M4 and M5 figures while the
 # tree is built and padded. The tree built on the estimate of double-width
