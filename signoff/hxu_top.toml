@@ -112,10 +112,77 @@ from   = ["rst_core_n"]
 modes  = ["func"]
 reason = "asynchronous core reset, released through hxu_reset_sync"
 
+# rst_fab_n is the AHB-Lite HRESETn, deasserted synchronously to clk_fab
+# (specification, resets) and timed on clk_fab by the SDC, so it is no
+# crossing of its own: it reaches the core side only through the
+# handshakes below.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rst_fab_n"]
-reason = "the fabric reset reaches the core side only through a synchroniser"
+from   = ["u_cfg_cdc.request_reg", "u_cfg_cdc.acknowledge_reg", "u_sts_cdc.request_reg", "u_sts_cdc.acknowledge_reg"]
+reason = "request and acknowledge flags of the configuration and status handshakes, each through a two-stage hxu_sync into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.shadow[*]_reg"]
+to     = ["u_cfg_cdc.loaded_config[*]_reg"]
+reason = "the configuration shadow is written only at a commit, before its request is raised, and the core side loads it through a clock gate enabled from the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sts_cdc.hold[*]_reg"]
+to     = ["u_sts_cdc.status_fab[*]_reg"]
+reason = "the status word is held on the core side while its request toggle is in flight, and the fabric side takes it only when the synchronised request differs from its acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+modes  = ["func"]
+reason = "the partitions' scan inputs, which the functional mode's SDC leaves untimed for setup: inside the partition they reach only scan multiplexers that scan_en = 0 holds on the functional input"
+
+# ----------------------------------------------------------------------
+# Unread inputs and constant outputs
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]",
+          "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]",
+          "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]",
+          "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+          "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]",
+          "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+          "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+          "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+          "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register block decodes ahb_haddr[7:0] (specification, register map), of which bits [1:0] are zero in a word transfer, the only size defined, and are not read; bits [31:8] are not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "burst type and protection are not used, and IDLE and BUSY both complete with OKAY and no effect, so only htrans[1] is read (interface, AHB-Lite ports)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["noc_rx_data[149]", "noc_rx_data[150]", "noc_rx_data[151]",
+          "noc_rx_data[152]", "noc_rx_data[237]", "noc_rx_data[238]",
+          "noc_rx_data[239]", "noc_rx_data[240]", "noc_rx_data[241]",
+          "noc_rx_data[242]", "noc_rx_data[243]", "noc_rx_data[244]",
+          "noc_rx_data[245]", "noc_rx_data[246]", "noc_rx_data[247]",
+          "noc_rx_data[248]", "noc_rx_data[249]", "noc_rx_data[250]",
+          "noc_rx_data[251]", "noc_rx_data[252]", "noc_rx_data[253]",
+          "noc_rx_data[254]", "noc_rx_data[255]"]
+reason = "a received NoC beat's dest and source fields and its zero bits [255:237] are not read: the NoC delivers a beat to the cluster that dest names, and the source field is not checked (specification, NoC beat)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["noc_tx_data[237]", "noc_tx_data[238]", "noc_tx_data[239]",
+          "noc_tx_data[240]", "noc_tx_data[241]", "noc_tx_data[242]",
+          "noc_tx_data[243]", "noc_tx_data[244]", "noc_tx_data[245]",
+          "noc_tx_data[246]", "noc_tx_data[247]", "noc_tx_data[248]",
+          "noc_tx_data[249]", "noc_tx_data[250]", "noc_tx_data[251]",
+          "noc_tx_data[252]", "noc_tx_data[253]", "noc_tx_data[254]",
+          "noc_tx_data[255]"]
+reason = "bits [255:237] of a sent NoC beat are zero; the beat uses 237 of its 256 bits (specification, NoC beat)"
 
 # ----------------------------------------------------------------------
 # Scan
