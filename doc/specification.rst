@@ -96,8 +96,10 @@ registered once in the top and once at each partition pin, and every
 partition and the top's core logic leave reset in the same cycle.
 ``rst_fab_n`` is the AHB-Lite HRESETn. The fabric deasserts it synchronously
 to ``clk_fab``, and it resets the register block directly, so the first
-access after it ends is captured. It reaches the core side only through
-``hxu_reset_sync``.
+access after it ends is captured. It resets only registers on the fabric
+side, and reaches the core side only through the two-stage ``hxu_sync``
+synchronisers of the configuration and status handshakes, which read their
+fabric halves' request and acknowledge flags.
 
 Functional flip-flops have a synchronous reset, because no ASAP7 scan
 flip-flop has an asynchronous one. Payload registers and RAM contents have no
