@@ -25,7 +25,15 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
   > $reports/grt.setup_slow.before_repair.txt
 write_db $build/grt.before_repair.odb
 
-repair_on_global_route
+# Slews and setup only. Hold repair on these parasitics runs one
+# incremental global route for each change: at the top's size it printed
+# no iteration for 80 minutes in run top_grt_split and for over an hour
+# in run top_r2_grt (3,116 endpoints, -6.4 ps at FF), and in run
+# top_grt_slewlimit it added 3 buffers and ended at -6.4 ps. The ECO
+# stage repairs hold on the routed top's extracted wires.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,vt_swap"
 absorb_into_regions
 detailed_placement -max_displacement {80 70}
 # The first route clears a few overflowed edges in the east aggregator's
