@@ -96,4 +96,18 @@ top_route_first              hxu_top  detail route -        -         -         
 top_finish_first             hxu_top  finish, GDS  -202.7   -9,573    -40.0      -        53    67.3% util   Top slew limit and first detailed route
 flat_route_first             both     flat timing  -202.7   -         -45.8      -        -     -            Top slew limit and first detailed route
 top_signoff_first            hxu_top  sign-off     -202.7   -9,682    -75.1      -        -     -            Top slew limit and first detailed route
+halo_eco_passes              hxu_halo ECO          -        -         -          -        -     -            ECO stages and rebuild r31
+top_eco_first                hxu_top  ECO          -        -         -          -        -     -            ECO stages and rebuild r31
+top_eco_trial                hxu_top  ECO          -25.5    -         +10.0      -        -     -            ECO stages and rebuild r31
+top_signoff_whole            hxu_top  sign-off     -202.7   -         -75.1      -        -     -            ECO stages and rebuild r31
+halo_r31_grt                 hxu_halo global route +4.7     0.0       -5.2       0        -     50.9% util   ECO stages and rebuild r31
+halo_r31_route               hxu_halo detail route -        -         -          -        2     50.9% util   ECO stages and rebuild r31
+halo_r31_eco                 hxu_halo ECO          -58.4    -74.2     -3.5       -        0     -            ECO stages and rebuild r31
+halo_r31_swap                hxu_halo swap, GDS    +6.4     0.0       -3.5       -        0     50.9% util   ECO stages and rebuild r31
+top_r2_place                 hxu_top  placement    +9.7     0.0       -9.1       -        -     -            ECO stages and rebuild r31
+top_r2_cts                   hxu_top  clock tree   +11.5    0.0       +9.1       -        -     67.2% util   ECO stages and rebuild r31
+top_r2_grt                   hxu_top  global route -        -         -          -        -     -            ECO stages and rebuild r31
+top_r2_grt_nohold            hxu_top  global route -1,020.0 -54,156   -14.0      -        -     67.2% util   ECO stages and rebuild r31
+top_r2_route                 hxu_top  detail route -        -         -          -        4     -            ECO stages and rebuild r31
+top_r2_eco                   hxu_top  ECO          -        -         -          -        -     -            ECO stages and rebuild r31
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -10,34 +10,27 @@ top (`hxu_top`) holds the eight partitions, the trunk stations, the
 aggregator that carries the twelve cluster-edge links to one 256-bit NoC port
 with end-to-end credits, and the AHB-Lite register block.
 
-![Routed partition hxu_halo (run halo_r27_swap): macro row across the middle, M2 to M5](doc/images/hxu_halo_route.png)
+![Routed partition hxu_halo (run halo_r31_swap): macro row across the middle, M2 to M5](doc/images/hxu_halo_route.png)
 
-The design is **not signed off**. The partition's flow, `make gds-halo`,
-runs through an ECO stage and a threshold-voltage swap on the routed
-block to GDS; in the latest rebuild the ECO stage did not end, so from
-committed files it does not reach GDS now. Its last whole `signoff run`
-from that chain (halo_signoff_final) passed every check but electrical:
-Liberty's 320 ps slew limit was missed on 17 pins at SS. The latest
-rebuild (halo_r30) now repairs slews at the global route, but its ECO
-stage did not end (DRT-1231 retries, then 971 violations). The routed
-block was finished without it, and its whole run (halo_signoff_noeco)
-fails routing and lvs on the route's 2 M4 shorts and setup by 0.9 ps.
-Only 7 clock-gate scan-enable pins stay over the slew limit at SS (worst
-338 ps), and none at typical or FF. The top has its own clock tree,
-padded on wire estimates that match its global route within about
-25 ps. Its SDC now gives the partition pins a slew limit, which the
-partition's timing model lacks, so the configuration fan-out is
-buffered. Its global route (top_grt_allow) leaves setup at -253 ps SS in
-the east aggregator's congested corner and hold at -0.9 ps FF. The top's first detailed route (top_route_first) was
-stopped as set after iteration 8 with 53 violations, and the finished top
-reads setup -202.7 ps at SS and hold -40.0 ps at FF; its GDS holds the
-partitions' GDS. Flat timing of both levels' routed netlists and SPEF now
-exists (flat_route_first). The top's first sign-off run took only some checks: equiv, grid,
-placement, macros and corners pass; slack, electrical (2,065 slew pins
-at SS), parasitics and structure are open.
-Its partition pins stand at about 430 ps, over the plan's 0.20 ns, which
-the trunk from the clock port at the die's east edge cannot meet at SS.
-The RTL is frozen (see below). Every miss is listed in `signoff/pending`.
+The design is **not signed off**. The partition's make chain now reaches
+GDS from committed files: in the rebuild halo_r31, `make gds-halo` ran
+its ECO stage (slew, clock, setup and hold repair, then one whole reroute
+in a session of its own) to no route violation, and its swap stage left
+setup at +6.4 ps SS and hold at -3.5 ps FF on the flow's extraction. Its
+whole `signoff run` on that block is halo_signoff_r31 (see
+`signoff/pending` and `runs/signoff.csv` for what it left). The top was
+rebuilt on that partition's views (top_r2): its global route now repairs
+slews and setup only, since the hold repair there ran for over an hour,
+and left setup at -1,020 ps SS in the east aggregator's congested corner;
+its detailed route left 4 violations (53 before), and the routed top
+read -600.1 ps SS and -42.8 ps FF before its new ECO stage, which was
+still running when this was written. The top's last whole sign-off run
+(top_signoff_whole, on the top of top_finish_first) left crossings,
+routing, ir (10.84% static drop against 1.5%), drc, lvs, parasitics,
+slack, clocks and electrical open. Its partition pins stand at about
+430 ps, over the plan's 0.20 ns, which the trunk from the clock port at
+the die's east edge cannot meet at SS. The RTL is frozen (see below).
+Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -56,7 +49,10 @@ halo_noeco and halo_signoff_noeco finished and judged it on commit
 4784dea. The top runs top_cts_slewlimit and top_grt_allow come from
 commit 4784dea (SDC of commit 4ce4f5f), on the views of halo_r30's global
 route; top_route_first, top_finish_first and flat_route_first from commit
-b58e937, the top's GDS with the partition GDS of halo_noeco. The macro Liberty
+b58e937, the top's GDS with the partition GDS of halo_noeco. The rebuild runs
+halo_r31_* come from commit f0e5a4b, top_r2_place and top_r2_cts from
+commit 1838596, and top_r2_grt_nohold and later top runs from commit
+9a7d38f. The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -70,14 +66,14 @@ view is typical only, so every figure that rests on it is an estimate.
 | Top placed WNS | about -50 ps | +60.9 ps, TNS 0 | top_place_spine |
 | Partition after clock tree | met | setup -2.7 ps, hold -2.3 ps at FF | halo_r27_cts |
 | Partition after global route | met, no overflow | setup +4.8 ps, hold -5.2 ps at FF, 0 overflow | halo_r27_grt |
-| Partition detailed route | no violation | 1 after routing (7,529 s), 0 after the ECO stage (4,880 s); the rebuild halo_r30 stopped as set after 36 iterations with 2 M4 shorts (4,580 s), and its ECO stage did not end (971 violations after DRT-1231 retries) | halo_r27_route, halo_r27_eco, halo_r30_route, halo_r30_eco |
-| Partition routed timing | met | setup +14.9 ps SS, TNS 0, hold -3.2 ps FF (flow's extraction) | halo_r27_swap |
+| Partition detailed route | no violation | 2 after routing (4,240 s), 0 after the ECO stage's whole reroute (4,137 s) | halo_r31_route, halo_r31_eco |
+| Partition routed timing | met | setup +6.4 ps SS, TNS 0, hold -3.5 ps FF (flow's extraction) | halo_r31_swap |
 | Partition sign-off, whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
 | Partition sign-off, rebuild without the ECO stage | SIGNOFF PASS | fails routing and lvs (the route's 2 M4 shorts) and slack (setup -0.9 ps, 1 endpoint); electrical 7 clock-gate scan-enable pins over 320 ps at SS (worst 338 ps), none at TT and FF; hold +1.3 ps, 75.94 mW | halo_signoff_noeco |
 | Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate) and 428.0 to 434.7 ps (global route), over the plan; registers 641.8 to 696.3 ps at SS (estimate), 666.6 to 724.6 ps SS and 340.1 to 440.0 ps FF on the global route; setup +11.5 ps, hold +9.1 ps FF after the tree | top_cts_slewlimit, top_grt_allow |
-| Top global route | no overflow | 0 overflow after 12 extra iterations; before repair setup -141.0 ps, hold -21.7 ps FF; the repair met setup (+12.4 ps) and the incremental route after it, which allows overflow now, left setup -253.0 ps SS (TNS -9.0 ns, east aggregator's congested corner), hold -0.9 ps FF | top_grt_slewlimit, top_grt_allow |
-| Top detailed route | no violation | 53 after iteration 8, where the route stage stops it (1 h 42 min at 14 threads) | top_route_first |
-| Top routed timing | met | setup -202.7 ps SS (TNS -9.6 ns), hold -40.0 ps FF (TNS -15.3 ns) | top_finish_first |
+| Top global route | no overflow | slew and setup repair only: before it -119.7 ps, after it and the incremental route that allows overflow -1,020.0 ps SS (TNS -54.2 ns), hold -14.0 ps FF | top_r2_grt_nohold |
+| Top detailed route | no violation | 4 after iteration 8, where the route stage stops it (5,693 s at 14 threads) | top_r2_route |
+| Top routed timing | met | before the ECO stage: setup -600.1 ps SS (TNS -31.1 ns), hold -42.8 ps FF; the ECO stage had not ended when recorded | top_r2_eco |
 | Flat timing, routed netlists | met | func: setup -202.7 ps SS (-67.0 ps across partition edges), hold -45.8 ps FF across edges; shift hold -57.0 ps SS, -36.5 ps FF | flat_route_first |
 | Flat timing, placed netlists | met | setup +61.2 ps SS, hold -9.8 ps FF (top-internal); across edges +144.0 / +13.3 ps | flat_place |
 | Plain channels, top | at most 12 um | 11.97 um | top_place_regions, `make check-physical-top` |
@@ -111,15 +107,15 @@ placement with its placed-database gate, floorplan check and scan flush, and
 | Target | What it does |
 |---|---|
 | `make synth-halo`, `floorplan-halo`, `place-halo` | Partition through placement |
-| `make cts-halo`, `route-halo`, `eco-halo`, `final-halo`, `gds-halo` | Partition clock tree, routing, ECO on the routed block (timing, slew and DRC repair), GDS |
+| `make cts-halo`, `route-halo`, `eco-halo`, `final-halo`, `gds-halo` | Partition clock tree, routing, ECO on the routed block (slew, clock, setup and hold repair, then a whole reroute and DRC rounds, one session each), GDS |
 | `make abstract-halo`, `abstract-halo-place`, `abstract-halo-grt` | Partition LEF and Liberty, routed, placed or globally routed |
 | `make synth-top`, `floorplan-top`, `place-top` | Top through placement (`HALO_VIEWS=build/hxu_halo/abstract_place` before the partition is routed, `abstract_grt` for the clock tree and later stages) |
-| `make cts-top`, `grt-top`, `route-top`, `final-top`, `gds-top` | Top clock tree, routing, GDS with the partitions' GDS |
+| `make cts-top`, `grt-top`, `route-top`, `eco-top`, `final-top`, `gds-top` | Top clock tree, routing, ECO on the routed top (slew, setup and hold repair, its routes one session each), GDS with the partitions' GDS |
 | `make signoff` | Every level to GDS, `signoff run` on each, then the own checks below |
 | `make check-halo-placed`, `check-halo-floorplan`, `check-top-floorplan` | Placed-database gate and floorplan checks |
 | `make check-physical-halo`, `check-physical-top` | SLVT share, port-register skew and insertion, top channels and keep-out |
 | `make scan-flush-halo`, `scan-flush-top`, `four-state` | Scan shift through every chain, four-state reset simulation |
-| `make check-eco-parser` | The ECO stage's DRC report parser on a good, a truncated and a garbled report |
+| `make check-eco-parser` | The ECO stage's DRC report parser on a good, a truncated and a garbled report, and its state reader on a good, an unparsed and a keyless state file |
 | `make flat-timing` | Flat timing of both levels in sta, every mode at SS and FF |
 | `make model` | Murphi models of the link protocol (about five minutes) |
 
