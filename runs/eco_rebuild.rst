@@ -188,3 +188,27 @@ build/hxu_top/place.odb ...``).
   (TNS -31.1 ns) and hold -42.8 ps at FF. Its edit found 639 slew
   violations (727 buffers in 589 nets), 237 setup endpoints and 1,333
   hold endpoints (3,598 hold buffers).
+
+6. Partition sign-off on rebuild r31
+====================================
+
+Run halo_signoff_r31 was the whole ``signoff run`` of the block of
+halo_r31 (six jobs, about nine minutes, recorded in ``runs/signoff.csv``):
+
+- Pass (23): lock, design, size, structure, placement, crossings, grid,
+  equiv, bench, parasitics, corners, macros, coverage, constrained,
+  exceptions, clocks, sdc, gatesim, rtl, drc, power (75.98 mW), mutants,
+  ir (0.37% of VDD, 2.6 mV, against the partition's 0.5%).
+- Routing and lvs now find nothing: their pending rows, for the route's
+  2 M4 shorts of halo_signoff_noeco, were removed after this run.
+- Open: electrical, 2 pins over Liberty's 320 ps at SS in both modes
+  (``_33165_/A1`` 367.4 ps, ``_29572_/A`` 348.7 ps), none at TT or FF;
+  slack, setup -2.1 ps at SS from ``strap_south`` to ``strap_q_reg/D``
+  (1 of 14,890 endpoints), hold +1.5 ps.
+- Not applicable: frozen, antenna (the kit has no antenna rules),
+  rebuilt, levels, goals, faults.
+
+Both open items follow from the order of the ECO stage: its slew and
+setup repair were timed on the edit's wires, and the whole reroute that
+follows gave new ones. A repair round after the reroute, on its
+extracted wires, is what is left to try; it was not run.

@@ -9,16 +9,16 @@ hxu_halo,bench_noc_latency_cycles,4
 hxu_halo,bench_workload_cycles,8217
 hxu_halo,bench_workload_lb_beats,17408
 hxu_halo,bench_workload_tap_beats,65536
-hxu_halo,cell_area_um2,4699.27
+hxu_halo,cell_area_um2,4706.34
 hxu_halo,core_area_um2,13752.7
 hxu_halo,die_area_um2,13824
 hxu_halo,excepted_endpoints,96
 hxu_halo,exceptions,7
-hxu_halo,hold_slack_ns,0.001424
+hxu_halo,hold_slack_ns,0.001503
 hxu_halo,multicycles,3
 hxu_halo,period_ns,1
-hxu_halo,power_mw,75.9569
-hxu_halo,setup_slack_ns,0.006864
+hxu_halo,power_mw,75.9781
+hxu_halo,setup_slack_ns,-0.002103
 hxu_halo,synth_cells,24606
 hxu_halo,timed_endpoints,31276
-hxu_halo,wire_length_um,289013
+hxu_halo,wire_length_um,289537
