@@ -212,3 +212,26 @@ Both open items follow from the order of the ECO stage: its slew and
 setup repair were timed on the edit's wires, and the whole reroute that
 follows gave new ones. A repair round after the reroute, on its
 extracted wires, is what is left to try; it was not run.
+
+7. Slew swaps after the reroute
+===============================
+
+The swap stage now also gives SLVT to the driver of every input pin
+whose slew at SS is over 272 ps (Liberty's 320 ps less the ECO's 15%),
+with the test inputs' case analysis lifted while the slews are read; a
+threshold flavour keeps the outline and pins, so every wire stays. On the
+block of halo_r31 it found 13 such drivers and made 11 SLVT (the other two
+were SLVT already); the stage swapped 38 cells in all (27 before), and
+its own figures stayed at setup +6.4 ps SS and hold -3.5 ps FF.
+
+The whole run on that block (halo_signoff_r31_swap, eight jobs, recorded
+in ``runs/signoff.csv`` in place of halo_signoff_r31) read the two pins
+at 344.2 and 324.7 ps (367.4 and 348.7 ps before), still over the limit,
+and the same setup miss of -2.1 ps on ``strap_q_reg``. That endpoint's
+path is the input port, two hold buffers, an input buffer and a hold
+delay cell: its hold at FF is as tight as its setup at SS (the input
+registers ``rst_n_q_reg`` and ``load_q_reg`` hold by +1.5 and +4.5 ps),
+so a faster cell there trades one miss for the other, and none was
+swapped. The two slew pins need a stronger driver or a buffer, which
+moves or adds a cell and needs a route: a repair round after the whole
+reroute, not run.

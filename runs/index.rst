@@ -111,4 +111,5 @@ top_r2_grt_nohold            hxu_top  global route -1,020.0 -54,156   -14.0     
 top_r2_route                 hxu_top  detail route -        -         -          -        4     -            ECO stages and rebuild r31
 top_r2_eco                   hxu_top  ECO          -        -         -          -        -     -            ECO stages and rebuild r31
 halo_signoff_r31             hxu_halo sign-off     -2.1     -2.1      +1.5       -        0     4,706.3      ECO stages and rebuild r31
+halo_signoff_r31_swap        hxu_halo sign-off     -2.1     -2.1      +1.5       -        0     4,706.3      ECO stages and rebuild r31
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

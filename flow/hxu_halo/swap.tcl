@@ -56,22 +56,37 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group
   }
 }
 
-# Scan enables are held by case analysis in the flow, so repair_design
-# passed their routed nets by. Their drivers take SLVT where a pin is over
-# Liberty's slew limit at SS.
+# The ECO stage's slew repair ran on the edit's wires, before the whole
+# reroute: on the rerouted block sign-off found 2 pins over Liberty's
+# 320 ps at SS (367.4 and 348.7 ps, run halo_signoff_r31), and scan
+# enables, which the flow holds by case analysis, were over it before.
+# The driver of every input pin whose slew at SS is over the limit less
+# the ECO's margin takes SLVT, which keeps its outline and pins. The test
+# inputs' case analysis is lifted while the slews are read.
 set slew_limit 320.0
+# Percent below the limit, as the ECO stage's repair
+set swap_slew_margin 15
+set slew_target [expr {$slew_limit * (1.0 - $swap_slew_margin / 100.0)}]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set slow_drivers {}
-foreach pin [get_pins -hierarchical */SE] {
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
   set slew [get_property $pin slew_max_rise]
-  if {$slew eq "" || $slew <= $slew_limit} { continue }
+  set fall [get_property $pin slew_max_fall]
+  if {$slew eq "" || ($fall ne "" && $fall > $slew)} { set slew $fall }
+  if {$slew eq "" || $slew <= $slew_target} { continue }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     dict set slow_drivers [get_name [get_cells -of_objects $driver]] 1
   }
 }
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set slew_swaps 0
 foreach name [dict keys $slow_drivers] {
-  swap_to_slvt [$block findInst $name]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+    incr slew_swaps [swap_to_slvt $inst]
+  }
 }
-utl::info FLW 441 "[dict size $slow_drivers] scan-enable drivers over the slew limit"
+utl::info FLW 441 "[dict size $slow_drivers] drivers over [format %.0f $slew_target] ps slew at SS, $slew_swaps made SLVT"
 
 lassign [changed_insts $snapshot] added resized
 if {[llength $added] || [llength $resized]} {

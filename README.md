@@ -17,10 +17,10 @@ GDS from committed files: in the rebuild halo_r31, `make gds-halo` ran
 its ECO stage (slew, clock, setup and hold repair, then one whole reroute
 in a session of its own) to no route violation, and its swap stage left
 setup at +6.4 ps SS and hold at -3.5 ps FF on the flow's extraction. Its
-whole `signoff run` on that block (halo_signoff_r31, recorded in
-`runs/signoff.csv`) passes 23 checks, routing, lvs, drc and ir among
+whole `signoff run` on that block (halo_signoff_r31_swap, recorded in
+`runs/signoff.csv`) passes 25 checks, routing, lvs, drc and ir among
 them, and leaves two open: Liberty's 320 ps slew on 2 pins at SS (worst
-367.4 ps) and setup by 2.1 ps at SS on one input-port endpoint. The top was
+344.2 ps) and setup by 2.1 ps at SS on one input-port endpoint. The top was
 rebuilt on that partition's views (top_r2): its global route now repairs
 slews and setup only, since the hold repair there ran for over an hour,
 and left setup at -1,020 ps SS in the east aggregator's congested corner;
@@ -71,7 +71,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition detailed route | no violation | 2 after routing (4,240 s), 0 after the ECO stage's whole reroute (4,137 s) | halo_r31_route, halo_r31_eco |
 | Partition routed timing | met | setup +6.4 ps SS, TNS 0, hold -3.5 ps FF (flow's extraction) | halo_r31_swap |
 | Partition sign-off, whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
-| Partition sign-off, rebuild halo_r31 through the ECO stage | SIGNOFF PASS | 23 checks pass, routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins over 320 ps at SS, worst 367.4 ps) and slack (setup -2.1 ps at SS, 1 endpoint); hold +1.5 ps, 75.98 mW | halo_signoff_r31 |
+| Partition sign-off, rebuild halo_r31 through the ECO stage | SIGNOFF PASS | 25 checks pass, routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins over 320 ps at SS, worst 344.2 ps) and slack (setup -2.1 ps at SS, 1 endpoint); hold +1.5 ps, 75.98 mW | halo_signoff_r31, halo_signoff_r31_swap |
 | Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate) and 428.0 to 434.7 ps (global route), over the plan; registers 641.8 to 696.3 ps at SS (estimate), 666.6 to 724.6 ps SS and 340.1 to 440.0 ps FF on the global route; setup +11.5 ps, hold +9.1 ps FF after the tree | top_cts_slewlimit, top_grt_allow |
 | Top global route | no overflow | slew and setup repair only: before it -119.7 ps, after it and the incremental route that allows overflow -1,020.0 ps SS (TNS -54.2 ns), hold -14.0 ps FF | top_r2_grt_nohold |
 | Top detailed route | no violation | 4 after iteration 8, where the route stage stops it (5,693 s at 14 threads) | top_r2_route |
