@@ -127,10 +127,12 @@ through the handshakes' synchronisers.
 The build folder was lost with the machine, and both levels were built
 again from synthesis with the flow of this record (commit f0e5a4b for the
 partition's ECO stage), at the pinned thread counts: eight for the
-partition's stages, nine for its routes. Every stage up to the route
-repeated the figures of halo_r30 exactly (run halo_r31_grt: setup +4.7 ps,
-hold -5.2 ps at FF, no overflow; halo_r31_route: 2 violations after its
-36th iteration, 4,240 s).
+partition's stages, nine for its routes. The placement and clock tree
+gave the figures of halo_r27_place and halo_r27_cts (halo_r31_place:
++26.2 ps; halo_r31_cts: setup -2.7 ps, hold -2.3 ps at FF), and the global
+route and route those of halo_r30 (halo_r31_grt: setup +4.7 ps, hold
+-5.2 ps at FF, no overflow; halo_r31_route: 2 violations after its 36th
+iteration, 4,240 s).
 
 The ECO stage (run halo_r31_eco) ran its edit in 67 s: 35 slew nets with
 36 buffers, 51 setup endpoints, 42 hold buffers, 78 cells added and 4
@@ -168,6 +170,11 @@ build/hxu_top/place.odb ...``).
 
 - top_r2_place: +9.7 ps at SS with ideal clocks, hold -9.1 ps.
 - top_r2_cts: setup +11.5 ps, hold +9.1 ps at FF, 65,786 instances, 67.2%.
+- top_ir_probe: ``signoff run --only ir`` on the placed top, through a
+  scratch folder whose final database was the placed one, to read the
+  static drop before routing. It stopped with "extraction found no routed
+  net": the power figure that the drop rests on needs routed wires, so
+  the mesh cannot be judged before the detailed route.
 - top_r2_grt: stopped by hand after its hold repair had printed no
   iteration for over an hour (3,116 endpoints at -6.4 ps FF). The stage
   now repairs slews and setup only and leaves hold to the ECO stage.

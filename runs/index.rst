@@ -100,6 +100,8 @@ halo_eco_passes              hxu_halo ECO          -        -         -         
 top_eco_first                hxu_top  ECO          -        -         -          -        -     -            ECO stages and rebuild r31
 top_eco_trial                hxu_top  ECO          -25.5    -         +10.0      -        -     -            ECO stages and rebuild r31
 top_signoff_whole            hxu_top  sign-off     -202.7   -         -75.1      -        -     -            ECO stages and rebuild r31
+halo_r31_place               hxu_halo placement    +26.2    0.0       -44.5      -        -     -            ECO stages and rebuild r31
+halo_r31_cts                 hxu_halo clock tree   -2.7     -2.7      -2.3       -        -     50.7% util   ECO stages and rebuild r31
 halo_r31_grt                 hxu_halo global route +4.7     0.0       -5.2       0        -     50.9% util   ECO stages and rebuild r31
 halo_r31_route               hxu_halo detail route -        -         -          -        2     50.9% util   ECO stages and rebuild r31
 halo_r31_eco                 hxu_halo ECO          -58.4    -74.2     -3.5       -        0     -            ECO stages and rebuild r31
@@ -108,6 +110,7 @@ top_r2_place                 hxu_top  placement    +9.7     0.0       -9.1      
 top_r2_cts                   hxu_top  clock tree   +11.5    0.0       +9.1       -        -     67.2% util   ECO stages and rebuild r31
 top_r2_grt                   hxu_top  global route -        -         -          -        -     -            ECO stages and rebuild r31
 top_r2_grt_nohold            hxu_top  global route -1,020.0 -54,156   -14.0      -        -     67.2% util   ECO stages and rebuild r31
+top_ir_probe                 hxu_top  sign-off     -        -         -          -        -     -            ECO stages and rebuild r31
 top_r2_route                 hxu_top  detail route -        -         -          -        4     -            ECO stages and rebuild r31
 top_r2_eco                   hxu_top  ECO          -        -         -          -        -     -            ECO stages and rebuild r31
 halo_signoff_r31             hxu_halo sign-off     -2.1     -2.1      +1.5       -        0     4,706.3      ECO stages and rebuild r31

@@ -52,7 +52,9 @@ halo_noeco and halo_signoff_noeco finished and judged it on commit
 commit 4784dea (SDC of commit 4ce4f5f), on the views of halo_r30's global
 route; top_route_first, top_finish_first and flat_route_first from commit
 b58e937, the top's GDS with the partition GDS of halo_noeco. The rebuild runs
-halo_r31_* come from commit f0e5a4b, top_r2_place and top_r2_cts from
+halo_r31_* come from commit f0e5a4b, but the stage of halo_r31_swap
+that made the GDS and halo_signoff_r31_swap from commit b0a4f92 (its slew
+swaps), top_r2_place and top_r2_cts from
 commit 1838596, and top_r2_grt_nohold and later top runs from commit
 9a7d38f. The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
