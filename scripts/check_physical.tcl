@@ -94,9 +94,19 @@ foreach net [$block getNets] {
   }
 }
 set routed [expr {$wired_nets > $signal_nets / 2}]
+# The extraction is written and read back for each corner, as the finish
+# stages do: read from the extractor alone, the routed top's eight
+# partition clock pins all read 223.5 ps at SS, the tree's cells without
+# their wires, where the finish report gave 450.0 to 470.4 ps.
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join [setting TMPDIR /tmp] check_physical_[pid].spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
 } else {
   set_kit_rc
   estimate_parasitics -placement
