@@ -54,7 +54,7 @@ HALO_CLOCK_IN        := flow/hxu_halo/clock.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO
 HALO_GLOBAL_ROUTE_IN := flow/hxu_halo/global_route.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_ROUTE_IN        := flow/hxu_halo/route.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP)
 HALO_ECO_IN          := flow/hxu_halo/eco.tcl flow/hxu_halo/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
-HALO_SWAP_IN         := flow/hxu_halo/swap.tcl flow/lib/eco.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
+HALO_SWAP_IN         := flow/hxu_halo/swap.tcl flow/lib/swap.tcl flow/lib/eco.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_FINISH_IN       := flow/hxu_halo/finish.tcl $(HALO_STAGE) $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 HALO_ABSTRACT_IN     := flow/hxu_halo/abstract.tcl $(FLOW_LIB) $(HALO_SETUP) $(HALO_SDC)
 
