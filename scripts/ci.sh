@@ -49,7 +49,7 @@ step halo_early signoff run signoff/hxu_halo.toml --early build/hxu_halo/place.o
 # The top, synthesised against the views of the placed partition
 views=build/hxu_halo/abstract_place
 step halo_views make abstract-halo-place
-step top_synth  make HALO_VIEWS=$views synth-top
+step top_synth  make synth-top
 step top_early  signoff run signoff/hxu_top.toml -D halo_views=$views --early build/hxu_top/synth/hxu_top.v --out "$out/early_top"
 
 echo

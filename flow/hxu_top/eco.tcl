@@ -21,6 +21,10 @@ source flow/lib/eco.tcl
 # from the global route
 set eco_slew_margin 15
 
+# Hold margin of the repair on the extracted wires, in place of the
+# tree's, which covers the estimates before routing
+set eco_hold_margin 5.0
+
 # Held at 0 in the functional mode's SDC
 set test_inputs {scan_en test_mode}
 
@@ -38,6 +42,30 @@ set reports $build/reports
 set routed [read_routed_block $build $reports $platform_dir/rcx_patterns.rules]
 set route_violations [dict get $routed violations]
 
+# Where the routed top has no timing, slew or capacitance miss, it is the
+# stage's result, and no route pass runs. The route's own
+# violations alone call for no edit, since the whole route that follows
+# an edit leaves as many (54 in run top_r2_eco_full).
+unset_case_analysis [get_ports $test_inputs]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports $test_inputs]
+set before [dict get $routed before]
+if {[lindex [dict get $before setup] 0] >= 0 && [lindex [dict get $before hold] 0] >= 0
+    && !$slew_misses && !$capacitance_misses} {
+  utl::info FLW 428 "no timing, slew or capacitance miss on the routed top: no edit"
+  file delete -force $build/eco.edit.odb $build/eco.state $build/eco.continue
+  write_db $build/eco.odb
+  write_stage_reports $reports eco
+  set handle [open_before_after $reports/eco.before_after.txt $before $before]
+  puts $handle [format "%-20s %10d %10d" drc_violations [dict get $before drc] [dict get $before drc]]
+  puts $handle [format "%-20s %10s %10d" cells_added - 0]
+  close $handle
+  stage_runtime eco_edit $start
+  exit 0
+}
+utl::info FLW 428 "$slew_misses slew and $capacitance_misses capacitance misses on the routed top"
+
 # ----------------------------------------------------------------------
 # Timing round
 # ----------------------------------------------------------------------
@@ -46,6 +74,7 @@ set snapshot [take_snapshot]
 
 # Slews first, then setup and hold, then the slews that resizing left
 repair_design_with_test_inputs $test_inputs $eco_slew_margin
+set hold_margin $eco_hold_margin
 repair_setup_and_hold
 repair_design_with_test_inputs $test_inputs $eco_slew_margin
 

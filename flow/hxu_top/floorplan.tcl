@@ -13,10 +13,10 @@ set start [clock seconds]
 set_thread_count $thread_count
 
 read_kit_lefs
-read_lef $halo_views/$halo_master.lef
+read_lef $halo_early_views/$halo_master.lef
 read_kit_liberty {slow fast}
-read_liberty -corner slow $halo_views/${halo_master}_slow.lib
-read_liberty -corner fast $halo_views/${halo_master}_fast.lib
+read_liberty -corner slow $halo_early_views/${halo_master}_slow.lib
+read_liberty -corner fast $halo_early_views/${halo_master}_fast.lib
 
 read_verilog $build/synth/$design.v
 link_design $design

@@ -33,7 +33,7 @@ write_db $build/grt.before_repair.odb
 # top_grt_slewlimit it added 3 buffers and ended at -6.4 ps. The ECO
 # stage repairs hold on the routed top's extracted wires.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $grt_slew_margin
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,vt_swap"
 absorb_into_regions
 detailed_placement -max_displacement {80 70}

@@ -13,8 +13,8 @@ set start [clock seconds]
 set_thread_count $thread_count
 
 read_kit_liberty {slow fast}
-read_liberty -corner slow $halo_views/${halo_master}_slow.lib
-read_liberty -corner fast $halo_views/${halo_master}_fast.lib
+read_liberty -corner slow $halo_early_views/${halo_master}_slow.lib
+read_liberty -corner fast $halo_early_views/${halo_master}_fast.lib
 read_db $build/floorplan.odb
 read_sdc $sdc_func
 

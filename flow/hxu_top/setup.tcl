@@ -8,12 +8,17 @@ set sdc_func     constraints/hxu_top.func.sdc
 set sdc_shift    constraints/hxu_top.shift.sdc
 set thread_count 6
 
-# The partition is read as its abstract. HALO_VIEWS points the flow at
-# another set of views with the same names.
-set halo_master hxu_halo
-set halo_views  build/hxu_halo/abstract
+# The partition is read as its abstract: the placed partition's views
+# through placement, the routed ones from the clock tree on. HALO_VIEWS
+# and HALO_EARLY_VIEWS point the flow at other views with the same names.
+set halo_master      hxu_halo
+set halo_views       build/hxu_halo/abstract
+set halo_early_views build/hxu_halo/abstract_place
 if {[info exists ::env(HALO_VIEWS)]} {
   set halo_views $::env(HALO_VIEWS)
+}
+if {[info exists ::env(HALO_EARLY_VIEWS)]} {
+  set halo_early_views $::env(HALO_EARLY_VIEWS)
 }
 
 # ----------------------------------------------------------------------
@@ -288,6 +293,11 @@ set hold_cells          {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7
 # M2 and M4 in trials on the 20.25 um spine, and 0.15 routed the
 # partition's denser rows.
 set route_adjustment 0.15
+
+# Slew target of the global route's repair, in percent below Liberty's
+# limit (272 ps of 320 at SS), as the partition's. Repaired to the limit
+# itself, the routed top of run top_r2 had 639 nets over 272 ps.
+set grt_slew_margin 15
 
 # ----------------------------------------------------------------------
 # Finish

@@ -20,7 +20,7 @@ foreach file $liberty {
 }
 
 # The partitions are black boxes, known by their abstract's Liberty view
-read_liberty -lib $halo_views/${halo_master}_slow.lib
+read_liberty -lib $halo_early_views/${halo_master}_slow.lib
 
 read_slang --top $design --ignore-assertions --no-implicit-memories --keep-hierarchy \
   --blackboxed-module $clock_gate_module {*}$::env(RTL_FILES)
@@ -84,7 +84,7 @@ check -assert -mapped
 # ----------------------------------------------------------------------
 
 tee -q -o $build/reports/synth_stat.txt stat -top $design {*}$liberty_args \
-  -liberty $halo_views/${halo_master}_slow.lib
+  -liberty $halo_early_views/${halo_master}_slow.lib
 
 write_verilog -noattr -noexpr -nohex -nodec $build/synth/$design.v
 

@@ -2,7 +2,7 @@
 # top.mk    Cluster top flow, included by the Makefile
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top check-top-floorplan early-top cts-top grt-top route-top eco-top \
+.PHONY: synth-top floorplan-top place-top check-top-floorplan early-top cts-top grt-top route-top swap-top eco-top \
         final-top gds-top signoff-top
 
 TOP       ?= build/hxu_top
@@ -10,19 +10,24 @@ TOP_SETUP := flow/hxu_top/setup.tcl
 TOP_SDC   := constraints/hxu_top.func.sdc constraints/hxu_top.shift.sdc
 TOP_ENV   := DESIGN=hxu_top BUILD_DIR=$(TOP)
 
-# The partition is a black box here, read as its abstract. HALO_VIEWS can
-# point at another set of views with the same file names.
-TOP_RTL    := $(filter-out rtl/hxu_halo.sv,$(RTL_FILES))
-HALO_VIEWS ?= $(HALO)/abstract
-HALO_LEF   := $(HALO_VIEWS)/hxu_halo.lef
-export HALO_VIEWS
+# The partition is a black box here, read as its abstract. Synthesis,
+# floorplan and placement need only its pins, outline and obstructions,
+# which the placed partition's views already hold, so the top starts
+# before the partition is routed. The clock tree and every stage after it
+# read the routed views, whose clock latency the tree is balanced to.
+# Either variable can point at another set of views with the same names.
+TOP_RTL          := $(filter-out rtl/hxu_halo.sv,$(RTL_FILES))
+HALO_VIEWS       ?= $(HALO)/abstract
+HALO_EARLY_VIEWS ?= $(HALO)/abstract_place
+HALO_LEF         := $(HALO_VIEWS)/hxu_halo.lef
+export HALO_VIEWS HALO_EARLY_VIEWS
 
 TOP_SYNTH_IN     := $(TOP_RTL) flow/hxu_top/synth.tcl flow/lib/clock_gate_map.v $(FLOW_LIB) \
-                    $(TOP_SETUP) $(HALO_VIEWS)/hxu_halo_slow.lib
+                    $(TOP_SETUP) $(HALO_EARLY_VIEWS)/hxu_halo_slow.lib
 TOP_FLOORPLAN_IN := flow/hxu_top/floorplan.tcl flow/hxu_top/regions.tcl flow/lib/scan.tcl $(FLOW_LIB) \
-                    $(TOP_SETUP) $(TOP_SDC) $(HALO_VIEWS)/hxu_halo.lef
+                    $(TOP_SETUP) $(TOP_SDC) $(HALO_EARLY_VIEWS)/hxu_halo.lef
 TOP_PLACE_IN     := flow/hxu_top/place.tcl flow/hxu_top/regions.tcl flow/lib/scan.tcl $(FLOW_LIB) $(TOP_SETUP) $(TOP_SDC) \
-                    $(HALO_VIEWS)/hxu_halo_slow.lib $(HALO_VIEWS)/hxu_halo_fast.lib
+                    $(HALO_EARLY_VIEWS)/hxu_halo_slow.lib $(HALO_EARLY_VIEWS)/hxu_halo_fast.lib
 TOP_STAGE_IN     := flow/hxu_top/stage.tcl flow/hxu_top/regions.tcl flow/lib/backend.tcl $(FLOW_LIB) $(TOP_SETUP) $(TOP_SDC) \
                     $(HALO_VIEWS)/hxu_halo.lef $(HALO_VIEWS)/hxu_halo_slow.lib $(HALO_VIEWS)/hxu_halo_fast.lib
 TOP_CLOCK_IN        := flow/hxu_top/clock.tcl flow/lib/clock_tree.tcl $(TOP_STAGE_IN)
@@ -30,12 +35,13 @@ TOP_GLOBAL_ROUTE_IN := flow/hxu_top/global_route.tcl flow/lib/clock_tree.tcl $(T
 TOP_ROUTE_IN        := flow/hxu_top/route.tcl $(TOP_STAGE_IN)
 TOP_ECO_IN          := flow/hxu_top/eco.tcl flow/hxu_top/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl \
                        $(TOP_STAGE_IN)
+TOP_SWAP_IN         := flow/hxu_top/swap.tcl flow/lib/swap.tcl flow/lib/eco.tcl $(TOP_STAGE_IN)
 TOP_FINISH_IN       := flow/hxu_top/finish.tcl $(TOP_STAGE_IN)
 
 $(TOP)/stamps/%: FORCE
 	$(call stamp,$(TOP_$(shell echo $* | tr a-z A-Z)_IN))
 
-$(TOP)/synth/hxu_top.v: $(HALO_LEF) $(TOP)/stamps/synth
+$(TOP)/synth/hxu_top.v: $(HALO_EARLY_VIEWS)/hxu_halo.lef $(TOP)/stamps/synth
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(TOP)/logs/synth.log -c flow/hxu_top/synth.tcl > /dev/null
 
@@ -53,7 +59,10 @@ define top_stage
 	  || { tail -20 $(TOP)/logs/$(1).log; exit 1; }
 endef
 
-$(TOP)/cts.odb: $(TOP)/place.odb $(TOP)/stamps/clock
+# The routed views before the stamp that hashes them
+$(TOP)/stamps/clock: $(HALO_LEF)
+
+$(TOP)/cts.odb: $(HALO_LEF) $(TOP)/place.odb $(TOP)/stamps/clock
 	$(call top_stage,clock)
 
 $(TOP)/grt.odb: $(TOP)/cts.odb $(TOP)/stamps/global_route
@@ -63,12 +72,21 @@ $(TOP)/route.odb: $(TOP)/grt.odb $(TOP)/stamps/route
 	$(call top_stage,route)
 
 # Slew, setup and hold repair on the routed top, then detailed routes of
-# the changed nets, one session each (as the partition's ECO stage)
+# the changed nets, one session each (as the partition's ECO stage).
+# Where the routed top needs no repair the edit writes eco.odb itself.
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/stamps/eco
 	$(call top_stage,eco)
+	@if [ ! -e $(TOP)/eco.odb ]; then $(MAKE) --no-print-directory top-eco-passes; fi
+
+.PHONY: top-eco-passes
+top-eco-passes:
 	$(call eco_passes,$(TOP_ENV),$(TOP),hxu_top)
 
-$(TOP)/final/hxu_top.odb: $(TOP)/eco.odb $(TOP)/stamps/finish
+# Threshold-voltage swaps for what the ECO left, which keep every wire
+$(TOP)/swap.odb: $(TOP)/eco.odb $(TOP)/stamps/swap
+	$(call top_stage,swap)
+
+$(TOP)/final/hxu_top.odb: $(TOP)/swap.odb $(TOP)/stamps/finish
 	$(call top_stage,finish)
 
 # The partitions' layout comes from their own stream, the register files
@@ -94,6 +112,9 @@ grt-top: $(TOP)/grt.odb
 	@cat $(TOP)/reports/grt.summary.txt
 
 route-top: $(TOP)/route.odb
+
+swap-top: $(TOP)/swap.odb
+	@cat $(TOP)/reports/swap.before_after.txt
 
 eco-top: $(TOP)/eco.odb
 	@cat $(TOP)/reports/eco.before_after.txt
