@@ -32,9 +32,15 @@ if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc_func
+# The extraction is written and read back: from extract_parasitics alone
+# the timing model left the wires out, and gave the routed block a clock
+# tree path of 139.5 to 190.7 ps at SS, against 199.9 to 249.8 ps read
+# back from its SPEF. The top's tree was balanced to the shorter one.
 if {$stage eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/abstract_$corner.spef
+  read_spef $build/abstract_$corner.spef
 } else {
   set_kit_rc
   estimate_parasitics -placement
