@@ -130,4 +130,19 @@ top_signoff_r2               hxu_top  sign-off     -116.9   -1,565    -19.5     
 halo_signoff_margin_first    hxu_halo sign-off     +8.6     0.0       +1.5       -        0     -            Top reroute and partition margin
 scan_flush_r31               hxu_halo scan flush   -        -         -          -        -     -            Top reroute and partition margin
 physical_halo_r31            hxu_halo checks       -        -         -          -        -     -            Top reroute and partition margin
+halo_r32_place               hxu_halo placement    +26.2    0.0       -44.5      -        -     -            Rebuild and top clock trials
+halo_r32_cts                 hxu_halo clock tree   -2.7     -2.7      -2.3       -        -     50.7% util   Rebuild and top clock trials
+halo_r32_grt                 hxu_halo global route +4.7     0.0       -5.2       0        -     50.9% util   Rebuild and top clock trials
+halo_r32_route               hxu_halo detail route -        -         -          -        2     50.9% util   Rebuild and top clock trials
+halo_r32_eco                 hxu_halo ECO          -58.4    -74.2     -3.5       -        0     -            Rebuild and top clock trials
+halo_r32_swap                hxu_halo swap, GDS    +12.1    0.0       -3.5       -        0     50.9% util   Rebuild and top clock trials
+halo_signoff_r32             hxu_halo sign-off     +8.6     0.0       +1.5       -        0     -            Rebuild and top clock trials
+physical_halo_r32            hxu_halo checks       -        -         -          -        -     -            Rebuild and top clock trials
+top_r3_place                 hxu_top  placement    +9.7     0.0       -9.1       -        -     -            Rebuild and top clock trials
+top_cts_pad_lvt              hxu_top  clock tree   +7.5     0.0       -33.6      -        -     67.5% util   Rebuild and top clock trials
+top_cts_pad_sl2              hxu_top  clock tree   +10.3    0.0       -33.1      -        -     -            Rebuild and top clock trials
+top_cts_pad_sl6              hxu_top  clock tree   +11.9    0.0       -40.7      -        -     -            Rebuild and top clock trials
+top_grt_trial                hxu_top  global route -105.2   -202.3    -39.6      57       -     67.5% util   Rebuild and top clock trials
+top_r3_cts                   hxu_top  clock tree   +11.5    0.0       +9.1       -        -     67.2% util   Rebuild and top clock trials
+top_r3_grt                   hxu_top  global route -164.6   -2,059    -20.2      52       -     67.3% util   Rebuild and top clock trials
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -41,6 +41,19 @@ flush through all 73,561 flops. The top's partition clock pins stand at
 clock port at the die's east edge cannot meet at SS. The RTL is frozen
 (see below). Every miss is listed in `signoff/pending`.
 
+The partition's routed timing views left out its clock wires, since they
+were written from the extractor without reading its SPEF back: their
+clock tree path read 139.5 to 190.7 ps at SS against 199.9 to 249.8 ps
+from the SPEF. Every top so far was balanced to the shorter latency, so
+the top figures above (top_r2) and the flat hold across partition edges
+rest on it; the views are now fixed (record "Rebuild and top clock trials"). The
+partition was rebuilt from synthesis (halo_r32) and repeated halo_r31's
+figures at every stage; its whole sign-off run (halo_signoff_r32) again
+passes 26 checks with electrical open. The top was rebuilt on the fixed
+views (top_r3) through its global route: hold +9.1 ps at FF after the
+tree, and -164.6 ps setup at SS after the global route's repair, where
+the east aggregator's arbiter misses as before; it has not been routed.
+
 ## Targets and results
 
 Figures at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, from the
@@ -67,7 +80,10 @@ commit 1838596, and top_r2_grt_nohold and later top runs from commit
 halo_signoff_r31_margin come from commit de696fa; the top's
 top_r2_eco_full (ECO stage on the route of top_r2, read with the views
 of halo_swap_margin) from commit 4a8a903, and its finish, GDS,
-top_signoff_r2, flat_route_r2 and scan_flush_r2 from the same build. The macro Liberty
+top_signoff_r2, flat_route_r2 and scan_flush_r2 from the same build. The
+partition's rebuild halo_r32, halo_signoff_r32 and physical_halo_r32 come
+from commit 5e76ac0 (its views from commit 975dda2), and the top's top_r3
+runs from commit 975dda2. The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -85,8 +101,8 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition routed timing | met | setup +12.1 ps SS, TNS 0, hold -3.5 ps FF (flow's extraction, swap stage with its setup margin) | halo_swap_margin |
 | Partition sign-off, whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
 | Partition sign-off, rebuild halo_r31 | SIGNOFF PASS | OPEN: 26 checks pass, slack (setup +8.6 ps SS, hold +1.5 ps FF), routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins of one net over 320 ps at SS, worst 344.2 ps); 75.98 mW | halo_signoff_r31_margin |
-| Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS; setup +11.5 ps, hold +9.1 ps FF after the tree | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2 |
-| Top global route | no overflow | slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair) | top_r2_grt_nohold, top_r2_grt_fresh |
+| Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS (read without wires); setup +11.5 ps, hold +9.1 ps FF after the tree. On the fixed views: pins 431.3 to 436.3 ps (estimate), setup +11.5 ps, hold +9.1 ps FF and +10.9 ps SS after the tree | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2, top_r3_cts |
+| Top global route | no overflow | slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair). On the fixed views, with slews repaired 15% below the limit: -145.0 ps before and -164.6 ps after the repair (east arbiter), hold -20.2 ps FF, 52 overflowed edges | top_r2_grt_nohold, top_r2_grt_fresh, top_r3_grt |
 | Top detailed route | no violation | 4 after the route stage (iteration 8); the ECO stage's whole route of the edited top 54, its two incremental DRC rounds left 841 (no longer run) | top_r2_route, top_r2_eco_full |
 | Top routed timing | met | on the partition's final views: setup -600.1 ps SS and hold -82.5 ps FF before the ECO stage, -116.9 ps SS (TNS -1.56 ns, east aggregator arbiter) and -19.5 ps FF after it (flow's extraction) | top_r2_eco_full |
 | Flat timing, routed netlists | met | func: setup -116.9 ps SS (-18.0 ps across partition edges, u_halo_n0 into u_sts_cdc), hold -70.4 ps FF across edges (u_aggr_east links into u_halo_s3 and u_halo_n3); shift hold -40.1 ps SS, -57.3 ps FF | flat_route_r2 |
@@ -94,7 +110,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Plain channels, top | at most 12 um | 11.97 um | top_place_regions, `make check-physical-top` |
 | Partition utilisation | 52% | 50.9% routed | halo_r27_route |
 | SLVT share | at most 28% | partition 6.6% finished, top 19.9% finished | halo_noeco and physical_top_r2, `make check-physical-halo`, `check-physical-top` |
-| Partition port registers | within 50 ps of the mean arrival | 155.9 to 176.0 ps at SS (14.9 ps from the mean), 8.0 ps at FF | halo_r27_swap, `make check-physical-halo` |
+| Partition port registers | within 50 ps of the mean arrival | 227.5 to 264.0 ps at SS (20.6 ps from the mean), 20.6 ps at FF; earlier readings (155.9 to 176.0 ps) left the wires out | physical_halo_r32, `make check-physical-halo` |
 | Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist; top 6 chains, 73,561 flops with the partitions, pass on the finished netlists of both levels | scan_flush_route, scan_flush_r2 |
 | Four-state reset | no control output unknown | pass at both levels (23 and 462 signals) | `make four-state` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` in CI |
@@ -124,8 +140,8 @@ placement with its placed-database gate, floorplan check and scan flush, and
 | `make synth-halo`, `floorplan-halo`, `place-halo` | Partition through placement |
 | `make cts-halo`, `route-halo`, `eco-halo`, `final-halo`, `gds-halo` | Partition clock tree, routing, ECO on the routed block (slew, clock, setup and hold repair, then a whole reroute and DRC rounds, one session each), GDS |
 | `make abstract-halo`, `abstract-halo-place`, `abstract-halo-grt` | Partition LEF and Liberty, routed, placed or globally routed |
-| `make synth-top`, `floorplan-top`, `place-top` | Top through placement (`HALO_VIEWS=build/hxu_halo/abstract_place` before the partition is routed, `abstract_grt` for the clock tree and later stages) |
-| `make cts-top`, `grt-top`, `route-top`, `eco-top`, `final-top`, `gds-top` | Top clock tree, routing, ECO on the routed top (slew, setup and hold repair, its routes one session each), GDS with the partitions' GDS |
+| `make synth-top`, `floorplan-top`, `place-top` | Top through placement, on the placed partition's views (`HALO_EARLY_VIEWS`) |
+| `make cts-top`, `grt-top`, `route-top`, `eco-top`, `swap-top`, `final-top`, `gds-top` | Top clock tree, routing, ECO on the routed top (slew, setup and hold repair, its routes one session each, none where nothing misses), threshold-voltage swaps, GDS with the partitions' GDS, on the routed partition's views (`HALO_VIEWS`) |
 | `make signoff` | Every level to GDS, `signoff run` on each, then the own checks below |
 | `make check-halo-placed`, `check-halo-floorplan`, `check-top-floorplan` | Placed-database gate and floorplan checks |
 | `make check-physical-halo`, `check-physical-top` | SLVT share, port-register skew and insertion, top channels and keep-out |
