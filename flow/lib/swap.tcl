@@ -19,6 +19,9 @@ set vt_order {SL L R}
 # A standard cell of the block by name, or NULL for a port, a hardened
 # block or a cell of another type
 proc swappable_inst {name} {
+  if {$name eq ""} {
+    return NULL
+  }
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
     return NULL
@@ -61,12 +64,33 @@ proc endpoint_slack {pin side scene} {
 }
 
 # An output port ends a path as well as a register's pin does
+# A register's name holds plain brackets, which a pattern must escape,
+# and a hardened block's bus pin a bit subscript, which it must not.
 proc endpoint_object {name} {
-  set pin [get_pins -quiet $name]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet $name]
+  }
   if {![llength $pin]} {
     set pin [get_ports $name]
   }
   return $pin
+}
+
+# Database name of the cell of a path point, in which brackets are
+# escaped. In a top that keeps its modules, get_cells -of_objects on a pin
+# also returns the module instance.
+proc point_cell {point} {
+  return [db_inst_name [[get_property $point pin] instance]]
+}
+
+# Database name of an STA instance, or "" for the top (a port's)
+proc db_inst_name {instance} {
+  set inst [sta::sta_to_db_inst $instance]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  return [$inst getName]
 }
 
 # Endpoint name and the names of the cells along each path, in path
@@ -77,7 +101,7 @@ proc path_cells {paths} {
   foreach path $paths {
     set names {}
     foreach point [get_property $path points] {
-      set name [get_name [get_cells -of_objects [get_property $point pin]]]
+      set name [point_cell $point]
       if {[lsearch -exact $names $name] < 0} {
         lappend names $name
       }
@@ -108,7 +132,7 @@ proc swap_failing_setup {} {
   set swaps 0
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
-      set inst [swappable_inst [get_name [get_cells -of_objects [get_property $point pin]]]]
+      set inst [swappable_inst [point_cell $point]]
       if {$inst ne "NULL"} {
         incr swaps [swap_to_slvt $inst]
       }
@@ -213,7 +237,7 @@ proc swap_slow_drivers {slew_target test_inputs} {
     if {$slew eq "" || ($fall ne "" && $fall > $slew)} { set slew $fall }
     if {$slew eq "" || $slew <= $slew_target} { continue }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_name [get_cells -of_objects $driver]] 1
+      dict set drivers [db_inst_name [$driver instance]] 1
     }
   }
   set_case_analysis 0 [get_ports $test_inputs]
