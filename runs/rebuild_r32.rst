@@ -24,9 +24,22 @@ halo_swap_margin: placement +26.2 ps with ideal clocks, clock tree
 stage 2 violations, ECO edit 78 cells added and 4 resized, and the
 whole ECO route 0 violations; the swap stage found 13 endpoints under
 the setup margin, made 6 cells SLVT and left +12.1 ps setup at SS and
--3.5 ps hold at FF (flow extraction), 31,072 instances and 50.9%. The
-swap stage now calls the shared procedures of ``flow/lib/swap.tcl`` and
-gave the same figures and messages as the stage it replaces.
+-3.5 ps hold at FF (flow extraction), 31,072 instances and 50.9%. The swap stage now calls the shared procedures of ``flow/lib/swap.tcl``,
+which first gave the same figures and messages as the stage they replace.
+
+Run on the top, those procedures showed that the stage had looked cells
+up by their timing names, in which brackets are plain, while the database
+escapes them, so every register on a path had been skipped without a
+message. With cells taken from the database (run halo_r32_swapfix, the
+swap, finish, GDS and views of halo_r32 again), the failing-setup swap
+also made registers SLVT and left 1 endpoint under the margin instead of
+13. The stage swapped 46 cells instead of 44 and 12 slow drivers instead
+of 11, and ended at the same +12.1 ps and -3.5 ps. Its views changed with
+it (the clock tree path did not), so the clock tree and global route of
+top_r3 were built on the views before this fix. The whole sign-off run
+on the mended block (halo_signoff_r32_swapfix, recorded) again passes 26
+checks with electrical open (the same 2 pins), setup +8.6 ps at SS, hold
++1.5 ps at FF, 75.98 mW.
 
 The route stage took 6,500 s and the ECO's whole route 5,753 s, both at
 nine threads; in halo_r30 the route stage took 4,580 s. The route stage's
@@ -202,12 +215,18 @@ the others but not these. The route and later stages have not been run.
 ===========================================
 
 - Swap stages: the partition's swaps now come from a shared library
-  (``flow/lib/swap.tcl``); the partition's stage gave the same result as
-  before (section 1). The top gains a swap stage after its ECO, with the
-  partition's setup swaps and a hold swap that slows the cells of a
-  failing hold path one threshold voltage at a time while setup through
-  each keeps its margin. It was run only on a placed partition, to
-  exercise its procedures.
+  (``flow/lib/swap.tcl``), with the lookup fault of section 1 mended. The
+  top gains a swap stage after its ECO, with the partition's setup swaps
+  and a hold swap that slows the cells of a failing hold path one
+  threshold voltage at a time while setup through each keeps its margin.
+  It ran on the global-route database of top_r3, with placement
+  parasitics in place of the extraction, to exercise it at the top's size
+  (7 minutes): 10 cells made SLVT on failing setup paths; 3,000 endpoints
+  under 5 ps of hold at FF (-107.4 ps at worst on those parasitics), 763
+  cells slowed, none taken back, and all 3,000 still short; 63 slow
+  drivers made SLVT. Swaps alone do not mend hold misses of that size.
+  That run first stopped on a bus pin of a partition as a path's endpoint,
+  which the lookup now also tries unescaped.
 - Top ECO: where the routed top has no setup, hold, slew or capacitance
   miss, the edit writes the stage's database itself and no route pass
   runs, and its hold repair works to 5 ps on the extracted wires instead

@@ -14,10 +14,10 @@ hxu_halo,core_area_um2,13752.7
 hxu_halo,die_area_um2,13824
 hxu_halo,excepted_endpoints,96
 hxu_halo,exceptions,7
-hxu_halo,hold_slack_ns,0.001503
+hxu_halo,hold_slack_ns,0.001544
 hxu_halo,multicycles,3
 hxu_halo,period_ns,1
-hxu_halo,power_mw,75.9802
+hxu_halo,power_mw,75.9821
 hxu_halo,setup_slack_ns,0.008599
 hxu_halo,synth_cells,24606
 hxu_halo,timed_endpoints,31276

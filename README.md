@@ -49,7 +49,8 @@ the top figures above (top_r2) and the flat hold across partition edges
 rest on it; the views are now fixed (record "Rebuild and top clock trials"). The
 partition was rebuilt from synthesis (halo_r32) and repeated halo_r31's
 figures at every stage; its whole sign-off run (halo_signoff_r32) again
-passes 26 checks with electrical open. The top was rebuilt on the fixed
+passes 26 checks with electrical open, and so does the run after a fault
+in the swap stage's cell lookup was mended (halo_signoff_r32_swapfix). The top was rebuilt on the fixed
 views (top_r3) through its global route: hold +9.1 ps at FF after the
 tree, and -164.6 ps setup at SS after the global route's repair, where
 the east aggregator's arbiter misses as before; it has not been routed.
@@ -82,7 +83,8 @@ top_r2_eco_full (ECO stage on the route of top_r2, read with the views
 of halo_swap_margin) from commit 4a8a903, and its finish, GDS,
 top_signoff_r2, flat_route_r2 and scan_flush_r2 from the same build. The
 partition's rebuild halo_r32, halo_signoff_r32 and physical_halo_r32 come
-from commit 5e76ac0 (its views from commit 975dda2), and the top's top_r3
+from commit 5e76ac0 (its views from commit 975dda2), halo_r32_swapfix and
+halo_signoff_r32_swapfix from commit 86ffee3, and the top's top_r3
 runs from commit 975dda2. The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
@@ -100,6 +102,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition detailed route | no violation | 2 after routing (4,240 s), 0 after the ECO stage's whole reroute (4,137 s) | halo_r31_route, halo_r31_eco |
 | Partition routed timing | met | setup +12.1 ps SS, TNS 0, hold -3.5 ps FF (flow's extraction, swap stage with its setup margin) | halo_swap_margin |
 | Partition sign-off, whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
+| Partition sign-off, rebuild halo_r32 | SIGNOFF PASS | OPEN: the same 26 checks pass and electrical is open (same 2 pins); setup +8.6 ps SS, hold +1.5 ps FF, 75.98 mW | halo_signoff_r32_swapfix |
 | Partition sign-off, rebuild halo_r31 | SIGNOFF PASS | OPEN: 26 checks pass, slack (setup +8.6 ps SS, hold +1.5 ps FF), routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins of one net over 320 ps at SS, worst 344.2 ps); 75.98 mW | halo_signoff_r31_margin |
 | Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS (read without wires); setup +11.5 ps, hold +9.1 ps FF after the tree. On the fixed views: pins 431.3 to 436.3 ps (estimate), setup +11.5 ps, hold +9.1 ps FF and +10.9 ps SS after the tree | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2, top_r3_cts |
 | Top global route | no overflow | slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair). On the fixed views, with slews repaired 15% below the limit: -145.0 ps before and -164.6 ps after the repair (east arbiter), hold -20.2 ps FF, 52 overflowed edges | top_r2_grt_nohold, top_r2_grt_fresh, top_r3_grt |
