@@ -42,18 +42,19 @@ clock port at the die's east edge cannot meet at SS. The RTL is frozen
 (see below). Every miss is listed in `signoff/pending`.
 
 The partition's routed timing views left out its clock wires, since they
-were written from the extractor without reading its SPEF back: their
-clock tree path read 139.5 to 190.7 ps at SS against 199.9 to 249.8 ps
-from the SPEF. Every top so far was balanced to the shorter latency, so
-the top figures above (top_r2) and the flat hold across partition edges
-rest on it; the views are now fixed (record "Rebuild and top clock trials"). The
+were written from the extractor without reading its SPEF back: their clock
+tree path read 139.5 to 190.7 ps at SS against 199.9 to 249.8 ps from the
+SPEF. Every top so far was balanced to the shorter latency, so the top
+figures above (top_r2) and the flat hold across partition edges rest on
+it; the views are now fixed (record "Rebuild and top clock trials"). The
 partition was rebuilt from synthesis (halo_r32) and repeated halo_r31's
 figures at every stage; its whole sign-off run (halo_signoff_r32) again
 passes 26 checks with electrical open, and so does the run after a fault
-in the swap stage's cell lookup was mended (halo_signoff_r32_swapfix). The top was rebuilt on the fixed
-views (top_r3) through its global route: hold +9.1 ps at FF after the
-tree, and -164.6 ps setup at SS after the global route's repair, where
-the east aggregator's arbiter misses as before; it has not been routed.
+in the swap stage's cell lookup was mended (halo_signoff_r32_swapfix). The
+top was rebuilt on the fixed views (top_r3) through its global route: hold
++9.1 ps at FF after the tree, and -164.6 ps setup at SS after the global
+route's repair, where the east aggregator's arbiter misses as before; it
+has not been routed.
 
 ## Targets and results
 
