@@ -147,4 +147,7 @@ top_r3_cts                   hxu_top  clock tree   +11.5    0.0       +9.1      
 top_r3_grt                   hxu_top  global route -164.6   -2,059    -20.2      52       -     67.3% util   Rebuild and top clock trials
 halo_r32_swapfix             hxu_halo swap, GDS    +12.1    0.0       -3.5       -        0     50.9% util   Rebuild and top clock trials
 halo_signoff_r32_swapfix     hxu_halo sign-off     +8.6     0.0       +1.5       -        0     -            Rebuild and top clock trials
+physical_check_fix           hxu_halo checks       -        -         -          -        -     -            Rebuild and top clock trials
+top_swap_trial               hxu_top  swap         -        -         -          -        -     -            Rebuild and top clock trials
+top_r3b_cts                  hxu_top  clock tree   +11.5    0.0       +9.1       -        -     67.2% util   Rebuild and top clock trials
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -16,16 +16,17 @@ the physical check: routed clock arrivals without their wires.
 1. Partition repeat
 ===================
 
-The partition was built from synthesis with ``make abstract-halo gds-halo``
-(run halo_r32, 218 minutes, the top's trials sharing the machine). At the
-pinned thread counts every stage repeated halo_r31 and its swap stage of
-halo_swap_margin: placement +26.2 ps with ideal clocks, clock tree
--2.7 ps and -2.3 ps at FF, global route +4.7 ps and -5.2 ps, route
-stage 2 violations, ECO edit 78 cells added and 4 resized, and the
-whole ECO route 0 violations; the swap stage found 13 endpoints under
-the setup margin, made 6 cells SLVT and left +12.1 ps setup at SS and
--3.5 ps hold at FF (flow extraction), 31,072 instances and 50.9%. The swap stage now calls the shared procedures of ``flow/lib/swap.tcl``,
-which first gave the same figures and messages as the stage they replace.
+The partition was built from synthesis with ``make abstract-halo
+gds-halo`` (run halo_r32, 218 minutes, the top's trials sharing the
+machine). At the pinned thread counts every stage repeated halo_r31 and
+its swap stage of halo_swap_margin: placement +26.2 ps with ideal clocks,
+clock tree -2.7 ps and -2.3 ps at FF, global route +4.7 ps and -5.2 ps,
+route stage 2 violations, ECO edit 78 cells added and 4 resized, and the
+whole ECO route 0 violations; the swap stage found 13 endpoints under the
+setup margin, made 6 cells SLVT and left +12.1 ps setup at SS and -3.5 ps
+hold at FF (flow extraction), 31,072 instances and 50.9%. The swap stage
+now calls the shared procedures of ``flow/lib/swap.tcl``, which first gave
+the same figures and messages as the stage they replace.
 
 Run on the top, those procedures showed that the stage had looked cells
 up by their timing names, in which brackets are plain, while the database
@@ -36,7 +37,10 @@ also made registers SLVT and left 1 endpoint under the margin instead of
 13. The stage swapped 46 cells instead of 44 and 12 slow drivers instead
 of 11, and ended at the same +12.1 ps and -3.5 ps. Its views changed with
 it (the clock tree path did not), so the clock tree and global route of
-top_r3 were built on the views before this fix. The whole sign-off run
+top_r3 were built on the views before this fix. The clock stage, run
+again on the mended views (top_r3b_cts), gave the same figures (+11.5 ps
+setup, +9.1 ps hold at FF, +10.9 ps at SS); its global route has not
+been run again. The whole sign-off run
 on the mended block (halo_signoff_r32_swapfix, recorded) again passes 26
 checks with electrical open (the same 2 pins), setup +8.6 ps at SS, hold
 +1.5 ps at FF, 75.98 mW.
@@ -120,7 +124,7 @@ read 155.9 to 176.0 ps at SS, the figures of earlier records, and on a top
 clock-tree database the eight partition clock pins all read 228.6 ps, the
 tree's cells alone. The check now writes the extraction and reads it back
 for each corner, as the finish stages do. The same partition database then
-reads:
+reads (run physical_check_fix, both versions of the check):
 
 =============================== ============== ==============
 Figure (halo_r32 route)         before         after
@@ -219,14 +223,14 @@ the others but not these. The route and later stages have not been run.
   top gains a swap stage after its ECO, with the partition's setup swaps
   and a hold swap that slows the cells of a failing hold path one
   threshold voltage at a time while setup through each keeps its margin.
-  It ran on the global-route database of top_r3, with placement
-  parasitics in place of the extraction, to exercise it at the top's size
-  (7 minutes): 10 cells made SLVT on failing setup paths; 3,000 endpoints
-  under 5 ps of hold at FF (-107.4 ps at worst on those parasitics), 763
-  cells slowed, none taken back, and all 3,000 still short; 63 slow
-  drivers made SLVT. Swaps alone do not mend hold misses of that size.
-  That run first stopped on a bus pin of a partition as a path's endpoint,
-  which the lookup now also tries unescaped.
+  It ran on the global-route database of top_r3 (run top_swap_trial), with
+  placement parasitics in place of the extraction, to exercise it at the
+  top's size (7 minutes): 10 cells made SLVT on failing setup paths; 3,000
+  endpoints under 5 ps of hold at FF (-107.4 ps at worst on those
+  parasitics), 763 cells slowed, none taken back, and all 3,000 still
+  short; 63 slow drivers made SLVT. Swaps alone do not mend hold misses of
+  that size. That run first stopped on a bus pin of a partition as a
+  path's endpoint, which the lookup now also tries unescaped.
 - Top ECO: where the routed top has no setup, hold, slew or capacitance
   miss, the edit writes the stage's database itself and no route pass
   runs, and its hold repair works to 5 ps on the extracted wires instead
