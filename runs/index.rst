@@ -150,4 +150,11 @@ halo_signoff_r32_swapfix     hxu_halo sign-off     +8.6     0.0       +1.5      
 physical_check_fix           hxu_halo checks       -        -         -          -        -     -            Rebuild and top clock trials
 top_swap_trial               hxu_top  swap         -        -         -          -        -     -            Rebuild and top clock trials
 top_r3b_cts                  hxu_top  clock tree   +11.5    0.0       +9.1       -        -     67.2% util   Rebuild and top clock trials
+top_r3c_grt                  hxu_top  global route -81.5    -232      -17.3      55       -     67.3% util   Top route r3 and whole sign-off
+top_r3c_route                hxu_top  detail route -        -         -          -        66    -            Top route r3 and whole sign-off
+top_r3c_noeco                hxu_top  finish, GDS  +6.8     0.0       -43.5      -        66    67.3% util   Top route r3 and whole sign-off
+flat_route_r3c               both     flat timing  -24.3    -         -54.9      -        -     -            Top route r3 and whole sign-off
+scan_flush_r3c               both     scan flush   -        -         -          -        -     -            Top route r3 and whole sign-off
+physical_top_r3c             hxu_top  checks       -        -         -          -        -     -            Top route r3 and whole sign-off
+top_r3c_eco                  hxu_top  ECO          -        -         -          -        -     -            Top route r3 and whole sign-off
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -12,10 +12,14 @@ patience = 3
 # The partition's views: the routed ones by default, those of the placed
 # partition for an early run (-D halo_views=build/hxu_halo/abstract_place)
 # Build folders, which a trial run may point elsewhere (-D top=...)
+# The partition's whole run, which levels reads: where a plain
+# 'signoff run signoff/hxu_halo.toml' leaves it, or another run's folder
+# (-D halo_report=FOLDER/report.json)
 [vars]
-halo_views = "build/hxu_halo/abstract"
-halo       = "build/hxu_halo"
-top        = "build/hxu_top"
+halo_views  = "build/hxu_halo/abstract"
+halo        = "build/hxu_halo"
+top         = "build/hxu_top"
+halo_report = "build/signoff/hxu_halo/report.json"
 
 [files]
 synth = "$top/synth/hxu_top.v"
@@ -97,10 +101,11 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
-name = "hxu_halo"
-lef  = "$halo_views/hxu_halo.lef"
-gds  = "$halo/final.gds"
-lib  = { slow = "$halo_views/hxu_halo_slow.lib", fast = "$halo_views/hxu_halo_fast.lib", typical = "$halo_views/hxu_halo_typical.lib" }
+name   = "hxu_halo"
+lef    = "$halo_views/hxu_halo.lef"
+gds    = "$halo/final.gds"
+report = "$halo_report"
+lib    = { slow = "$halo_views/hxu_halo_slow.lib", fast = "$halo_views/hxu_halo_fast.lib", typical = "$halo_views/hxu_halo_typical.lib" }
 
 # ----------------------------------------------------------------------
 # Clock-domain crossings

@@ -13,48 +13,39 @@ with end-to-end credits, and the AHB-Lite register block.
 ![Routed partition hxu_halo (run halo_r31_swap): macro row across the middle, M2 to M5](doc/images/hxu_halo_route.png)
 
 The design is **not signed off**. Both levels reach GDS from the make
-chain. The partition (rebuild halo_r31, with its swap stage's setup
-margin) passes 26 checks of its whole `signoff run`
-(halo_signoff_r31_margin, recorded in `runs/signoff.csv`), slack, routing,
+chain. The partition (rebuild halo_r32, with the swap stage's lookup fault
+mended) passes 26 checks of its whole `signoff run`
+(halo_signoff_r32_swapfix, recorded in `runs/signoff.csv`), slack, routing,
 lvs, drc and ir (0.37%) among them; only electrical is open: Liberty's
 320 ps slew on 2 pins of one net at SS (worst 344.2 ps), which needs a
-slew repair followed by a whole route of the block. The top (top_r2) now
-routes its repaired global route afresh, since the incremental route
-after the repair had cost 900 ps (-1,020 ps, against -17.2 ps routed
-afresh), and its ECO stage routes the whole edited top again: on the
-partition's final views it took setup from -600.1 to -116.9 ps at SS,
-where the east aggregator's arbiter misses, and hold from -82.5 to
--19.5 ps at FF. The incremental DRC rounds after that route left 841
-route violations (54 after the whole route alone) and no longer run.
-Its whole sign-off run on that top (top_signoff_r2) had judged 21 checks
-when this was written: 16 pass (bench, coverage, mutants, equiv, rtl,
-gatesim, crossings, grid, power and more), and lvs (77 shorts), drc (9
-rules), parasitics, electrical (67 slew pins at SS) and slack are open;
-ir, routing, clocks and the rest had not ended, so the run is not
-recorded. On the route stage's database, before the ECO, the top's
-static drop read 1.14% of VDD and 1.24% of VSS against 1.5%
-(top_ir_base).
-Flat timing of both finished levels reads -18.0 ps setup and -70.4 ps
-hold across partition edges (flat_route_r2); the top's scan chains
+slew repair followed by a whole route of the block.
+
+The top (top_r3, on the partition's routed views, which now carry its
+clock wires) was routed with 66 violations left (top_r3c_route). Its ECO
+stage, which repairs hold and routes the whole top again in about two
+and a half hours, was started but has not ended; for a first whole
+sign-off within one session the routed top was finished without it
+(top_r3c_noeco, record "Top route r3 and whole sign-off"): setup +6.8 ps
+at SS after the swap stage, hold -43.5 ps at FF on the east aggregator's
+links into `u_halo_s3` and `u_halo_n3`, where the ECO's hold repair is
+the flow's mend. Its whole sign-off run (top_signoff_r3c_noeco) had not
+ended when this was written; of the checks it had judged, setup slack
+passes in every mode and corner, lvs is open on 6 shorts (77 on top_r2),
+slack on hold (-43.5 ps at FF, 894 endpoints; -16.0 ps at the NoC
+outputs; -59.5 ps at SS in shift mode from `rst_core_n` into its
+synchroniser) and electrical on 248 slew pins at SS (the scan outputs
+worst, 659.7 ps) and 2 capacitance pins.
+Flat timing of that top with the partition reads -24.3 ps setup (the core
+reset to the far partitions) and -54.9 ps hold at FF across partition
+edges, now 11.4 ps worse than the top's own timing of the same paths,
+where it was 50.9 ps worse before the partition views got their clock
+wires (flat_route_r3c against flat_route_r2). The top's scan chains
 flush through all 73,561 flops. The top's partition clock pins stand at
-450 to 470 ps at SS, over the plan's 0.20 ns, which the trunk from the
+436 to 455 ps at SS, over the plan's 0.20 ns, which the trunk from the
 clock port at the die's east edge cannot meet at SS. The RTL is frozen
 (see below). Every miss is listed in `signoff/pending`.
 
-The partition's routed timing views left out its clock wires, since they
-were written from the extractor without reading its SPEF back: their clock
-tree path read 139.5 to 190.7 ps at SS against 199.9 to 249.8 ps from the
-SPEF. Every top so far was balanced to the shorter latency, so the top
-figures above (top_r2) and the flat hold across partition edges rest on
-it; the views are now fixed (record "Rebuild and top clock trials"). The
-partition was rebuilt from synthesis (halo_r32) and repeated halo_r31's
-figures at every stage; its whole sign-off run (halo_signoff_r32) again
-passes 26 checks with electrical open, and so does the run after a fault
-in the swap stage's cell lookup was mended (halo_signoff_r32_swapfix). The
-top was rebuilt on the fixed views (top_r3) through its global route: hold
-+9.1 ps at FF after the tree, and -164.6 ps setup at SS after the global
-route's repair, where the east aggregator's arbiter misses as before; it
-has not been routed.
+![Finished top hxu_top (run top_r3c_noeco): eight partitions along the spine, M2 to M7](doc/images/hxu_top_r3.png)
 
 ## Targets and results
 
@@ -86,7 +77,9 @@ top_signoff_r2, flat_route_r2 and scan_flush_r2 from the same build. The
 partition's rebuild halo_r32, halo_signoff_r32 and physical_halo_r32 come
 from commit 5e76ac0 (its views from commit 975dda2), halo_r32_swapfix and
 halo_signoff_r32_swapfix from commit 86ffee3, and the top's top_r3
-runs from commit 975dda2. The macro Liberty
+runs from commit 975dda2. The top runs top_r3c_grt, top_r3c_route,
+top_r3c_noeco, flat_route_r3c, scan_flush_r3c and physical_top_r3c come
+from commit a373513, with the partition of halo_r32_swapfix. The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -95,7 +88,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Tap to line-buffer latency (`bench_latency_cycles`) | 11 cycles | 9 (neighbour 7, corner 9) | bench `+test=latency` |
 | Cluster-edge pin to NoC port (`bench_noc_latency_cycles`) | 4 cycles | 4 (west 4, east 3) | bench `+test=latency` |
 | Partition cells, plan 26,000 | 52,000 ceiling | 24,614 synthesised (7,113 flip-flops), 31,015 routed | halo_r27_place, halo_r27_swap |
-| Top cells, plan 20,000 | 40,000 | 44,060 synthesised (16,657 flip-flops), 65,814 instances after the tree, 67,329 after the global route's repair, open | top_place_regions, top_cts_slewlimit, top_grt_allow |
+| Top cells, plan 20,000 | 40,000 | 44,060 synthesised (16,657 flip-flops), 65,814 instances after the tree, 67,329 after the global route's repair, 66,828 finished, open | top_place_regions, top_cts_slewlimit, top_grt_allow, top_r3c_noeco |
 | Partition placed WNS | about -50 ps | +26.2 ps | halo_r27_place |
 | Top placed WNS | about -50 ps | +60.9 ps, TNS 0 | top_place_spine |
 | Partition after clock tree | met | setup -2.7 ps, hold -2.3 ps at FF | halo_r27_cts |
@@ -105,17 +98,17 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition sign-off, whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
 | Partition sign-off, rebuild halo_r32 | SIGNOFF PASS | OPEN: the same 26 checks pass and electrical is open (same 2 pins); setup +8.6 ps SS, hold +1.5 ps FF, 75.98 mW | halo_signoff_r32_swapfix |
 | Partition sign-off, rebuild halo_r31 | SIGNOFF PASS | OPEN: 26 checks pass, slack (setup +8.6 ps SS, hold +1.5 ps FF), routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins of one net over 320 ps at SS, worst 344.2 ps); 75.98 mW | halo_signoff_r31_margin |
-| Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS (read without wires); setup +11.5 ps, hold +9.1 ps FF after the tree. On the fixed views: pins 431.3 to 436.3 ps (estimate), setup +11.5 ps, hold +9.1 ps FF and +10.9 ps SS after the tree | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2, top_r3_cts |
-| Top global route | no overflow | slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair). On the fixed views, with slews repaired 15% below the limit: -145.0 ps before and -164.6 ps after the repair (east arbiter), hold -20.2 ps FF, 52 overflowed edges | top_r2_grt_nohold, top_r2_grt_fresh, top_r3_grt |
-| Top detailed route | no violation | 4 after the route stage (iteration 8); the ECO stage's whole route of the edited top 54, its two incremental DRC rounds left 841 (no longer run) | top_r2_route, top_r2_eco_full |
-| Top routed timing | met | on the partition's final views: setup -600.1 ps SS and hold -82.5 ps FF before the ECO stage, -116.9 ps SS (TNS -1.56 ns, east aggregator arbiter) and -19.5 ps FF after it (flow's extraction) | top_r2_eco_full |
-| Flat timing, routed netlists | met | func: setup -116.9 ps SS (-18.0 ps across partition edges, u_halo_n0 into u_sts_cdc), hold -70.4 ps FF across edges (u_aggr_east links into u_halo_s3 and u_halo_n3); shift hold -40.1 ps SS, -57.3 ps FF | flat_route_r2 |
+| Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS (read without wires); setup +11.5 ps, hold +9.1 ps FF after the tree. On the fixed views: pins 431.3 to 436.3 ps (estimate), setup +11.5 ps, hold +9.1 ps FF and +10.9 ps SS after the tree. Finished top of top_r3c_noeco: pins 435.6 to 455.2 ps at SS, port registers within 6.4 ps of their mean | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2, top_r3_cts, physical_top_r3c |
+| Top global route | no overflow | slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair). On the fixed views, with slews repaired 15% below the limit: -145.0 ps before and -164.6 ps after the repair (east arbiter), hold -20.2 ps FF, 52 overflowed edges; on the views of halo_r32_swapfix -235.5 ps before and -81.5 ps after it (core reset to the far partitions), TNS -0.23 ns, hold -17.3 ps FF, 55 overflowed edges | top_r2_grt_nohold, top_r2_grt_fresh, top_r3_grt, top_r3c_grt |
+| Top detailed route | no violation | 4 after the route stage (iteration 8); the ECO stage's whole route of the edited top 54, its two incremental DRC rounds left 841 (no longer run); 66 after the route stage of top_r3 (8,201 s) | top_r2_route, top_r2_eco_full, top_r3c_route |
+| Top routed timing | met | on the partition's final views: setup -600.1 ps SS and hold -82.5 ps FF before the ECO stage, -116.9 ps SS (TNS -1.56 ns, east aggregator arbiter) and -19.5 ps FF after it (flow's extraction). Top of top_r3 on the views with clock wires: -55.6 ps SS and -52.0 ps FF routed; finished without the ECO stage, +6.8 ps SS (TNS 0) and -43.5 ps FF after the swap stage | top_r2_eco_full, top_r3c_noeco |
+| Flat timing, routed netlists | met | top_r3c_noeco with halo_r32_swapfix: func setup -24.3 ps SS (core reset into u_halo_n0, across the edge), hold -54.9 ps FF across edges (u_aggr_east links into u_halo_s3 and u_halo_n3); shift hold -30.8 ps SS, -48.0 ps FF. Earlier, top_r2: func setup -116.9 ps SS (-18.0 ps across partition edges, u_halo_n0 into u_sts_cdc), hold -70.4 ps FF across edges (u_aggr_east links into u_halo_s3 and u_halo_n3); shift hold -40.1 ps SS, -57.3 ps FF | flat_route_r3c, flat_route_r2 |
 | Flat timing, placed netlists | met | setup +61.2 ps SS, hold -9.8 ps FF (top-internal); across edges +144.0 / +13.3 ps | flat_place |
 | Plain channels, top | at most 12 um | 11.97 um | top_place_regions, `make check-physical-top` |
 | Partition utilisation | 52% | 50.9% routed | halo_r27_route |
-| SLVT share | at most 28% | partition 6.6% finished, top 19.9% finished | halo_noeco and physical_top_r2, `make check-physical-halo`, `check-physical-top` |
+| SLVT share | at most 28% | partition 6.6% finished, top 19.9% finished (top_r2), 23.8% (top_r3c_noeco) | halo_noeco, physical_top_r2 and physical_top_r3c, `make check-physical-halo`, `check-physical-top` |
 | Partition port registers | within 50 ps of the mean arrival | 227.5 to 264.0 ps at SS (20.6 ps from the mean), 20.6 ps at FF; earlier readings (155.9 to 176.0 ps) left the wires out | physical_halo_r32, `make check-physical-halo` |
-| Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist; top 6 chains, 73,561 flops with the partitions, pass on the finished netlists of both levels | scan_flush_route, scan_flush_r2 |
+| Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist; top 6 chains, 73,561 flops with the partitions, pass on the finished netlists of both levels | scan_flush_route, scan_flush_r2, scan_flush_r3c |
 | Four-state reset | no control output unknown | pass at both levels (23 and 462 signals) | `make four-state` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` in CI |
 | Mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` in CI |
