@@ -157,4 +157,5 @@ flat_route_r3c               both     flat timing  -24.3    -         -54.9     
 scan_flush_r3c               both     scan flush   -        -         -          -        -     -            Top route r3 and whole sign-off
 physical_top_r3c             hxu_top  checks       -        -         -          -        -     -            Top route r3 and whole sign-off
 top_r3c_eco                  hxu_top  ECO          -        -         -          -        -     -            Top route r3 and whole sign-off
+top_signoff_r3c_noeco        hxu_top  sign-off     +6.8     0.0       -43.5      -        60    10,648       Top route r3 and whole sign-off
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

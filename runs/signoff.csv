@@ -22,3 +22,27 @@ hxu_halo,setup_slack_ns,0.008599
 hxu_halo,synth_cells,24606
 hxu_halo,timed_endpoints,31276
 hxu_halo,wire_length_um,289537
+hxu_top,bench_all_core_cycles,959
+hxu_top,bench_cluster_edge_cycles,1603
+hxu_top,bench_cycles,8532
+hxu_top,bench_end_column_cycles,243
+hxu_top,bench_halo_cycles,121
+hxu_top,bench_latency_cycles,9
+hxu_top,bench_noc_latency_cycles,4
+hxu_top,bench_workload_cycles,8217
+hxu_top,bench_workload_lb_beats,17408
+hxu_top,bench_workload_tap_beats,65536
+hxu_top,cell_area_um2,10648.1
+hxu_top,core_area_um2,180751
+hxu_top,die_area_um2,181141
+hxu_top,excepted_endpoints,848
+hxu_top,exceptions,18
+hxu_top,hold_slack_ns,-0.059544
+hxu_top,max_delays_ns,1
+hxu_top,multicycles,3
+hxu_top,period_ns,1
+hxu_top,power_mw,17.6551
+hxu_top,setup_slack_ns,0.006838
+hxu_top,synth_cells,44039
+hxu_top,timed_endpoints,82059
+hxu_top,wire_length_um,1.19051e+06

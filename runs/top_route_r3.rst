@@ -175,3 +175,54 @@ since it could not end within the session. ``eco.edit.odb`` and
 ``eco.state`` stand in the build folder, where the passes
 (``make top-eco-passes``) read them; a restart of the passes from them
 has not been tried.
+
+8. Whole sign-off on the finished top
+=====================================
+
+Run top_signoff_r3c_noeco: ``signoff run signoff/hxu_top.toml --record
+-j 7`` on the top of top_r3c_noeco, with ``-D top=FOLDER`` and ``-D
+halo_report=`` the report of halo_signoff_r32_swapfix (a variable added
+to the configuration for it), about 141 minutes (05:16 to 07:37), the ECO
+route sharing the machine for its first 77 minutes. Verdict SIGNOFF FAIL: 20 pass, failed ir and
+record, open routing, drc, lvs, parasitics, slack, clocks, electrical
+and levels; frozen, antenna, rebuilt and faults not applicable.
+
+- Pass: lock, design, bench, coverage, size, structure, equiv, rtl,
+  gatesim, mutants (survivor: ``u_sts_cdc.reset_n`` stuck at 1),
+  placement, grid, crossings, macros, corners, power (17.66 mW at TT on
+  the workload), constrained, sdc, exceptions, goals.
+- ir: VDD 1.15% (8.05 mV at ``wire2273``) and VSS 1.27% (8.9 mV beside
+  the east column's gate tap) against 1.5%; the check failed only since
+  the pending row of earlier runs stood over it. The record check failed
+  for the same reason on its row (24 figures were written to
+  ``runs/signoff.csv``). Both rows are removed.
+- slack: setup met in every mode and corner (+6.8 ps at SS); hold -43.5
+  ps at FF (894 endpoints, the east aggregator's links into ``u_halo_s3``
+  and ``u_halo_n3``), -16.0 ps at the NoC outputs at FF, and -59.5 ps at
+  SS in shift mode from ``rst_core_n`` into its synchroniser.
+- routing: 60 violations, 14 of them shorts, all but one at (250.2 to
+  252.2, 146.3 to 148.5) um among ``u_aggr_west/g_link[1]`` and
+  ``g_link[3]``, VDD and VSS among them; 0 open nets. lvs: 6 shorts
+  there (77 on top_r2). drc: M4.AUX.3 8, M4.S.1 4, M4.S.2 2 at the same
+  places, on 375 of 1,872 windows.
+- clocks: clock slew 104.5 ps at TT on 4 pins against 60 ps; port skew
+  of ``clk_core`` 39.8 ps at SS (pass), 61.4 ps at TT and 76.8 ps at FF
+  against 50 ps, the NoC input registers ``u_aggr_east/rx_beat`` early.
+  The project's physical check reads the same top's port registers
+  within 12.4 ps at FF (mean 354.9 ps against sign-off's 424.6 ps); the
+  two disagree and the cause was not looked into.
+- electrical: 248 slew pins at SS, 47 at TT, 25 at FF (the scan outputs
+  worst, 659.7 ps at SS), 2 capacitance pins; this top did not get the
+  ECO's slew repair.
+- levels: "no run of its own has judged this GDS" for ``hxu_halo``, with
+  the partition's report named; not looked into.
+
+9. Left open
+============
+
+- The flow's own top (with its ECO stage) has not been finished or
+  signed off on these views; its ECO route was stopped (section 7).
+- The partition's electrical miss (net7819) is unchanged.
+- Clock pessimism between padded taps (section 2) and the long spine
+  nets on low layers (section 1) are the top's next candidates; neither
+  has been tried.
