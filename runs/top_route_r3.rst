@@ -53,10 +53,12 @@ On the tree of top_r3b_cts the east arbiter path that led top_r3_grt
 (``u_aggr_east/request[1]_reg`` into ``u_arb/out_data[109]_reg``) was
 launched at 672.2 ps and captured at 580.7 ps at SS, with 7.0 ps of
 reconvergence pessimism given back, while the clock report of the same
-tree puts both registers' mean arrivals within 5.2 ps of each other
-(670.4 and 675.6 ps, ``cts.clock_taps.txt``). The 91.5 ps are the SDC's
-5% early and late derates applied to about 600 ps of clock path that the
-two registers do not share: the east column's register tap and gate tap
+tree puts the mean arrivals of the two registers' groups within 5.2 ps
+of each other (the east column's register tap, 544 sinks, at 670.4 ps;
+the arbiter's output gate, 148 sinks, at 675.6 ps; ``cts.clock_taps.txt``).
+By the arithmetic of the SDC's 5% early and late derates, which take a
+tenth of a path's delay between launch and capture, the 91.5 ps stand
+for about 600 ps of clock path that the two registers do not share: the east column's register tap and gate tap
 hang on the same trunk repeater, and each is padded on its own branch
 with about 24 BUFx2 to meet the partitions' insertion. Every path
 between two taps pays about a tenth of its uncommon clock delay. Padding
