@@ -129,6 +129,8 @@ KLAYOUT  ?= klayout
 
 # KLayout reads the LEF paths of its technology file from the DEF's folder.
 # The kit has no layout for the register file, which stays an empty cell.
+# The stream's dates are cleared, so that an unchanged database streams to
+# the same file, which sign-off's levels check matches by its hash.
 $(HALO)/final.gds: $(HALO)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(HALO)/klayout.lyt --reference-dir $(HALO) --lef-files $(KIT_LEFS)
@@ -137,6 +139,7 @@ $(HALO)/final.gds: $(HALO)/final.odb
 	  -rd out_file=$@ -rd tech_file=$(HALO)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(HALO)/logs/gds.log 2>&1 \
 	  || { tail -20 $(HALO)/logs/gds.log; rm -f $@; exit 1; }
+	python3 scripts/gds_zero_dates.py $@ >> $(HALO)/logs/gds.log 2>&1 || { tail -5 $(HALO)/logs/gds.log; rm -f $@; exit 1; }
 
 $(HALO)/reports/layout.png: $(HALO)/final.gds
 	$(KLAYOUT) -zz -r scripts/layout_png.py -rd def=$(HALO)/final.def -rd lefs="$(KIT_LEFS)" \

@@ -47,3 +47,26 @@ check-eco-parser:
 	  echo "$$verdict  $$file $$result, expected $$expected"; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# GDS dates
+# ----------------------------------------------------------------------
+
+# The date clearing of both streams must clear exactly the dates of a good
+# stream and refuse, unchanged, one cut off, one without ENDLIB and one
+# with a short date record
+.PHONY: check-gds-dates
+check-gds-dates:
+	@rm -rf $(CHECKS)/gds_dates && mkdir -p $(CHECKS)/gds_dates
+	@python3 tests/cases/gds_dates_cases.py $(CHECKS)/gds_dates
+	@status=0; dir=$(CHECKS)/gds_dates; \
+	for case in good:cleared truncated:refused noendlib:refused shortdate:refused; do \
+	  name=$${case%%:*}; expected=$${case##*:}; \
+	  cp $$dir/$$name.gds $$dir/$$name.before; \
+	  if python3 scripts/gds_zero_dates.py $$dir/$$name.gds > $$dir/$$name.log 2>&1; then \
+	    if cmp -s $$dir/$$name.gds $$dir/$$name.expected; then result=cleared; else result=wrong; fi; \
+	  elif cmp -s $$dir/$$name.gds $$dir/$$name.before; then result=refused; else result=altered; fi; \
+	  if [ $$result = $$expected ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict  $$name.gds $$result, expected $$expected"; \
+	done; \
+	exit $$status

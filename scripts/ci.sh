@@ -37,6 +37,9 @@ step four_state make four-state
 # DRC report parser of the ECO stage
 step eco_parser make check-eco-parser
 
+# Date clearing of the GDS streams
+step gds_dates make check-gds-dates
+
 # Partition flow through placement, and its gates
 step halo_place      make place-halo
 step halo_placed     make check-halo-placed

@@ -90,7 +90,7 @@ $(TOP)/final/hxu_top.odb: $(TOP)/swap.odb $(TOP)/stamps/finish
 	$(call top_stage,finish)
 
 # The partitions' layout comes from their own stream, the register files
-# stay empty cells
+# stay empty cells; the dates are cleared as in the partition's stream
 $(TOP)/final/hxu_top.gds: $(TOP)/final/hxu_top.odb $(HALO)/final.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP)/final/klayout.lyt --reference-dir $(TOP)/final \
@@ -100,6 +100,7 @@ $(TOP)/final/hxu_top.gds: $(TOP)/final/hxu_top.odb $(HALO)/final.gds
 	  -rd out_file=$@ -rd tech_file=$(TOP)/final/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
+	python3 scripts/gds_zero_dates.py $@ >> $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
 
 $(TOP)/reports/layout.png: $(TOP)/final/hxu_top.gds
 	$(KLAYOUT) -zz -r scripts/layout_png.py -rd def=$(TOP)/final/hxu_top.def \

@@ -133,7 +133,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the four-state reset simulation, the ECO report parser check, the partition flow through
+levels, the four-state reset simulation, the ECO report parser check, the GDS date check, the partition flow through
 placement with its placed-database gate, floorplan check and scan flush, and
 `signoff run --early` at both levels. Other targets:
 
@@ -149,6 +149,7 @@ placement with its placed-database gate, floorplan check and scan flush, and
 | `make check-physical-halo`, `check-physical-top` | SLVT share, port-register skew and insertion, top channels and keep-out |
 | `make scan-flush-halo`, `scan-flush-top`, `four-state` | Scan shift through every chain, four-state reset simulation |
 | `make check-eco-parser` | The ECO stage's DRC report parser on a good, a truncated and a garbled report, and its state reader on a good, an unparsed and a keyless state file |
+| `make check-gds-dates` | The clearing of a GDS stream's dates (`scripts/gds_zero_dates.py`, run after each stream so that an unchanged database streams to the same file) on a good stream and on a cut-off one, one without ENDLIB and one with a short date record |
 | `make flat-timing` | Flat timing of both levels in sta, every mode at SS and FF |
 | `make model` | Murphi models of the link protocol (about five minutes) |
 
