@@ -183,7 +183,13 @@ foreach instance [dict values $port_registers] {
 }
 
 # A port register may sit 5% of the period or 30 ps from the mean
-# arrival, whichever is wider, at every corner
+# arrival, whichever is wider, at every corner. The mean here is the port
+# registers' own, so the item shows how evenly the tree reaches them.
+# Sign-off's port_skew, which binds, measures them against the mean of
+# all the clock's registers (macros and clock gates left out), the
+# arrival that the port budgets count from: on the finished top of
+# top_r3c_noeco its earliest register was the same (347.7 ps at FF), but
+# that mean was 424.6 ps where the port registers' own was 354.9 ps.
 set spread_pct [setting PORT_SPREAD_PCT 5.0]
 set spread_ps  [setting PORT_SPREAD_PS 30.0]
 set tree_note [expr {[llength $no_tree] ? "no clock tree ([join $no_tree {, }]), " : ""}]
@@ -199,7 +205,7 @@ dict for {key times} $arrivals {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set spread [expr {max($high - $mean, $mean - $low)}]
   verdict port_clock_$corner [expr {$spread <= $limit && ![llength $no_tree]}] \
-    [format "%s%s at %d registers: min %.1f max %.1f mean %.1f ps, skew %.1f, spread from the mean %.1f, limit %.1f ps" \
+    [format "%s%s at %d port registers: min %.1f max %.1f, their mean %.1f ps, skew %.1f, spread from their mean %.1f, limit %.1f ps" \
       $tree_note $clock [llength $times] $low $high $mean [expr {$high - $low}] $spread $limit]
 }
 

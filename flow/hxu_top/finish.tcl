@@ -14,6 +14,10 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# Core ports that meet their partition's pin get a wire across the overlap
+source flow/hxu_top/abutment.tcl
+wire_abutted_ports
+
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
