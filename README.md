@@ -20,35 +20,35 @@ lvs, drc and ir (0.37%) among them; only electrical is open: Liberty's
 320 ps slew on 2 pins of one net at SS (worst 344.2 ps), which needs a
 slew repair followed by a whole route of the block.
 
-The top (top_r3, on the partition's routed views, which now carry its
-clock wires) was routed with 66 violations left (top_r3c_route). Its ECO
-stage, which repairs hold and routes the whole top again in about two
-and a half hours, was started but has not ended; for a first whole
-sign-off within one session the routed top was finished without it
-(top_r3c_noeco, record "Top route r3 and whole sign-off"): setup +6.8 ps
-at SS after the swap stage, hold -43.5 ps at FF on the east aggregator's
-links into `u_halo_s3` and `u_halo_n3`, where the ECO's hold repair is
-the flow's mend. Its whole sign-off run (top_signoff_r3c_noeco, recorded)
-reads SIGNOFF FAIL: 20 checks pass (setup slack in every mode and corner,
-ir at 1.15% of VDD and 1.27% of VSS against 1.5%, power 17.66 mW,
-crossings, grid, sdc, constrained and more); ir and record fail only on
-pending rows of earlier runs that nothing failed under any more (since
-removed); open are routing (60 violations, 14 shorts, nearly all in one
-spot of the west aggregator), lvs (6 shorts there), drc (3 rules, 14
-markers), slack (hold), clocks (slew at TT on 4 pins, port skew at TT and
-FF), electrical (248 slew pins at SS, 2 capacitance pins), parasitics
-(the top's port nets) and levels.
-Flat timing of that top with the partition reads -24.3 ps setup (the core
-reset to the far partitions) and -54.9 ps hold at FF across partition
-edges, now 11.4 ps worse than the top's own timing of the same paths,
-where it was 50.9 ps worse before the partition views got their clock
-wires (flat_route_r3c against flat_route_r2). The top's scan chains
-flush through all 73,561 flops. The top's partition clock pins stand at
-436 to 455 ps at SS, over the plan's 0.20 ns, which the trunk from the
+The top (top_r3, on the partition's routed views) has been taken through
+the flow's own chain: route, ECO with its whole reroute, swap, finish and
+GDS (top_r3d, record "Top r3d: ECO route, finish and whole sign-off"):
+setup -10.7 ps at SS on two `cfg_load` spine paths, hold +3.1 ps at FF,
+55 route violations. Its whole sign-off run (top_signoff_r3d, recorded)
+reads SIGNOFF FAIL: 21 checks pass, parasitics among them for the first
+time (the core ports that meet their partition's pin now get a wire);
+ir fails at 10.85% of VDD and 9.74% of VSS against 1.5%, because the
+partition's run now matches its GDS (streams have cleared dates) and
+the top's power counts each partition at its run's 75.98 mW (625.68 mW
+in all, against 17.66 mW before), for which the top's grid was not
+sized; open are routing (55, 15 shorts among the east column's padded
+clock taps), drc (2 markers), lvs (7 shorts), slack (setup -10.7 ps,
+input hold -9.4 ps at FF, shift hold -67.3 ps at the reset synchroniser),
+clocks (slew at TT on 3 pins, port skew 70.3 ps at FF), electrical (77
+slew pins at SS, scan_out worst) and levels (the partition's run is
+OPEN). The earlier top finished without the ECO stage (top_r3c_noeco,
+record "Top route r3 and whole sign-off") read hold -43.5 ps at FF.
+Flat timing of top_r3d (flat_route_r3d) reads -47.6 ps setup on the
+`cfg_load` path into `u_halo_n0` and -13.4 ps hold at FF across
+partition edges.
+On top_r3c_noeco flat timing had read -54.9 ps hold across edges
+(flat_route_r3c). The top's scan chains flush through all 73,561 flops
+(scan_flush_r3d). The top's partition clock pins stand at 444 to 460 ps
+at SS (physical_top_r3d), over the plan's 0.20 ns, which the trunk from the
 clock port at the die's east edge cannot meet at SS. The RTL is frozen
 (see below). Every miss is listed in `signoff/pending`.
 
-![Finished top hxu_top (run top_r3c_noeco): eight partitions along the spine, M2 to M7](doc/images/hxu_top_r3.png)
+![Finished top hxu_top (run top_r3d): eight partitions along the spine, M2 to M7](doc/images/hxu_top_r3d.png)
 
 ## Targets and results
 
