@@ -83,7 +83,10 @@ halo_signoff_r32_swapfix from commit 86ffee3, and the top's top_r3
 runs from commit 975dda2. The top runs top_r3c_grt, top_r3c_route,
 top_r3c_noeco, flat_route_r3c, scan_flush_r3c and physical_top_r3c come
 from commit a373513, with the partition of halo_r32_swapfix, and
-top_signoff_r3c_noeco from commit 6b3ef0a. The macro Liberty
+top_signoff_r3c_noeco from commit 6b3ef0a. The runs of top_r3d
+(ECO route, swap, finish), halo_signoff_r32_dates, top_signoff_r3d,
+flat_route_r3d, scan_flush_r3d and physical_top_r3d come from commit
+612b9c6 (the ECO edit from commit a373513). The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -102,7 +105,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition sign-off, whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
 | Partition sign-off, rebuild halo_r32 | SIGNOFF PASS | OPEN: the same 26 checks pass and electrical is open (same 2 pins); setup +8.6 ps SS, hold +1.5 ps FF, 75.98 mW | halo_signoff_r32_swapfix |
 | Partition sign-off, rebuild halo_r31 | SIGNOFF PASS | OPEN: 26 checks pass, slack (setup +8.6 ps SS, hold +1.5 ps FF), routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins of one net over 320 ps at SS, worst 344.2 ps); 75.98 mW | halo_signoff_r31_margin |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL on top_r3c_noeco (finished without the ECO stage): 20 pass, setup met everywhere, ir 1.15%/1.27%, 17.66 mW; ir and record failed on stale pending rows only; open routing (60), lvs (6 shorts), drc (3 rules), slack (hold -43.5 ps FF), clocks, electrical, parasitics, levels | top_signoff_r3c_noeco |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL on top_r3d (the flow's own chain): 21 pass, parasitics among them; ir fails at 10.85%/9.74% with the partitions' 625.68 mW counted; open routing (55, 15 shorts), drc (2 markers), lvs (7 shorts), slack (setup -10.7 ps SS, input hold -9.4 ps FF, shift hold -67.3 ps SS), clocks, electrical, levels. Earlier, top_r3c_noeco (without the ECO stage): 20 pass, ir 1.15%/1.27% on 17.66 mW with the partitions unmatched, hold -43.5 ps FF | top_signoff_r3d, top_signoff_r3c_noeco |
 | Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS (read without wires); setup +11.5 ps, hold +9.1 ps FF after the tree. On the fixed views: pins 431.3 to 436.3 ps (estimate), setup +11.5 ps, hold +9.1 ps FF and +10.9 ps SS after the tree. Finished top of top_r3c_noeco: pins 435.6 to 455.2 ps at SS, port registers within 6.4 ps of their mean | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2, top_r3_cts, physical_top_r3c |
 | Top global route | no overflow | slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair). On the fixed views, with slews repaired 15% below the limit: -145.0 ps before and -164.6 ps after the repair (east arbiter), hold -20.2 ps FF, 52 overflowed edges; on the views of halo_r32_swapfix -235.5 ps before and -81.5 ps after it (core reset to the far partitions), TNS -0.23 ns, hold -17.3 ps FF, 55 overflowed edges | top_r2_grt_nohold, top_r2_grt_fresh, top_r3_grt, top_r3c_grt |
 | Top detailed route | no violation | 4 after the route stage (iteration 8); the ECO stage's whole route of the edited top 54, its two incremental DRC rounds left 841 (no longer run); 66 after the route stage of top_r3 (8,201 s) | top_r2_route, top_r2_eco_full, top_r3c_route |
