@@ -158,6 +158,7 @@ scan_flush_r3c               both     scan flush   -        -         -         
 physical_top_r3c             hxu_top  checks       -        -         -          -        -     -            Top route r3 and whole sign-off
 top_r3c_eco                  hxu_top  ECO          -        -         -          -        -     -            Top route r3 and whole sign-off
 top_signoff_r3c_noeco        hxu_top  sign-off     +6.8     0.0       -43.5      -        60    10,648       Top route r3 and whole sign-off
+top_finish_abutment          hxu_top  finish       +6.8     0.0       -43.5      -        -     67.3% util   Top r3d: ECO route, finish and whole sign-off
 halo_signoff_r32_dates       hxu_halo sign-off     +8.6     0.0       +1.5       -        0     -            Top r3d: ECO route, finish and whole sign-off
 top_r3d                      hxu_top  ECO, GDS     -10.7    -16       +3.1       -        55    67.5% util   Top r3d: ECO route, finish and whole sign-off
 top_signoff_r3d              hxu_top  sign-off     -10.7    -         -9.4       -        55    11,029       Top r3d: ECO route, finish and whole sign-off

@@ -49,7 +49,7 @@ the partition pin but without the port; the wire across both gave both
 (8.05 ohm, 0.067 fF on ``core0_lb_data[0]``). The routing checker
 (``drt::check_drc``) read 0 markers over x 94 to 130 um of the north edge
 before and after. The finish stage rerun with it on top_r3c_noeco's
-database gave the same slack (+6.8 ps setup at SS, -43.5 ps hold at FF).
+database (run top_finish_abutment, in a folder of its own) gave the same slack (+6.8 ps setup at SS, -43.5 ps hold at FF).
 
 3. ECO, swap and finish (run top_r3d)
 =====================================
