@@ -141,12 +141,12 @@ R20  High     The end-to-end credit was taken only   The west merge and the east
               the other west links. Two clusters     (6.4).
               that forward corners to each other
               then deadlock.
-R21  Medium   Eight end-to-end credits do not cover  Not changed. Covering the loop would   +test=halo (NoC model)   Passed
-              the cross-cluster credit loop, which   need about 12 x 13 x 145 more flip-
+R21  Medium   Nine end-to-end credits do not cover   Not changed. Covering the loop would   +test=halo (NoC model)   Passed
+              the cross-cluster credit loop, which   need about 12 x 12 x 145 more flip-
               is at least 11 + 2L cycles for a NoC   flops in the top. The bound of 135
               latency of L. An outer band of 120     cycles is measured with a NoC model
               flits between two real clusters takes  that returns credits one cycle after a
-              at least 165 cycles.                   beat, and the cross-cluster rate of 8
+              at least 147 cycles.                   beat, and the cross-cluster rate of 9
                                                      / (11 + 2L) flits a cycle is stated
                                                      (8.5).
 R22  Medium   Hold repair of the core inputs at FF   The core inputs get 0.58 ns inside the Clock stage of hxu_halo  Passed

@@ -166,7 +166,7 @@ inbound buffers at the receiving cluster.
 The port carries one flit a beat for all twelve cluster-edge links, which
 limits how fast the cluster edge drains (specification, section 8.5). A link
 sustains one flit a cycle while its end-to-end round trip through both
-aggregators and the NoC is at most 8 cycles (specification, section 8.4).
+aggregators and the NoC is at most 9 cycles (specification, section 8.4).
 
 =========================
 7. What the Chip Provides
@@ -175,8 +175,8 @@ aggregators and the NoC is at most 8 cycles (specification, section 8.4).
 The block relies on the chip for the following:
 
 * The NoC delivers each beat to the cluster named in ``dest``, once, and in
-  order between any two clusters. The block matches received fields by source
-  and link number only.
+  order between any two clusters. The block matches received fields by link
+  number only.
 * The NoC accepts a beat withdrawn from ``noc_tx`` when the core reset
   begins.
 * The halo units of all four clusters share the core reset window, as
@@ -184,30 +184,33 @@ The block relies on the chip for the following:
 * Each cluster has its own CLUSTER number. Routes are set in pairs, link l
   of cluster a to link k of cluster b and link k of cluster b to link l of
   cluster a, and the tensor edges agree on both sides of every tile edge.
+* The tensor edges cut the cores into rectangles, one for each tensor. The
+  commit check does not test this, and with any other set some corner is
+  neither received nor padded.
 * Each core sends its tap beats in tile, group and raster order, restarts the
   tile parity at 0 for each layer, and presents the first beat of a layer
   only after its commit has been loaded (``cfg_pending`` reads 0).
+* Software commits the next layer only once every core has presented the last
+  tap beat of the current layer. The cluster can be idle between two tiles of
+  a layer, so an earlier commit can load in the middle of it.
 * Each core pulses ``rdy_release[p]`` once for each rise of
   ``rdy_valid[p]``.
+* Both clusters of a cluster-edge link make the same sequence of loads at
+  which the link is live, and one is at most three such loads ahead of the
+  other (specification, section 6.5).
+* The cluster is fed from a bump array with a bump of each rail every
+  43.2 um along six rows 48.1 um apart, the two rails alternating every
+  21.6 um. Two of the rows run along the middles of the partition rows, and
+  each bump's 12 um pad lands on the M9 straps of its rail. The top's
+  supply is laid out and its static IR drop analysed for this array
+  (specification, section 12).
 
-=========================
-8. Still to Be Measured
-=========================
+===================
+8. Measured Figures
+===================
 
-No figure of the block has been measured yet. The figures below are
-estimates or budgets until the runs named beside them have been made.
-
-============================================ ============================================
-Figure                                       Run that measures it
-============================================ ============================================
-Cell counts, 26,000 and about 25,000         Synthesis of hxu_halo and hxu_top
-Partition utilisation, 51.5% estimated       Placement of hxu_halo
-Top clock insertion, 0.20 ns budgeted        Clock tree of hxu_top
-Port budgets in all eight contexts           Flat timing at SS and FF
-Delay cells for hold on core inputs          Placement of hxu_halo
-Static IR drop, 0.5% and 1.5% budgeted       Power-grid analysis of both levels
-Halo time and latency                        Testbench, +test=halo and +test=latency
-Cluster-edge drains                          Testbench, +test=noc
-End-to-end round trip through the NoC        The chip's NoC, not part of this block
-Logic power                                  Activity of +test=workload
-============================================ ============================================
+The block's figures are given against their targets, each with the run that
+measured it, in the table of targets and results in the README. Figures that
+rest on the macros' typical-only timing model are estimates. The end-to-end
+round trip of a cluster-edge link through the NoC depends on the chip's NoC
+and is not measured in this block (section 6).

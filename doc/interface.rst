@@ -66,8 +66,10 @@ k is served by the partition of core index k (the specification, section
 Port                   Dir  Width Clock     In reset   Meaning
 ====================== ==== ===== ========= ========== ==============================================
 core<k>_tap_valid      in   1     clk_core  ignored    Tap beat valid
-core<k>_tap_ready      out  1     clk_core  0          Tap beat accepted. Low while the beat must
-                                                       wait for an edge-buffer entry
+core<k>_tap_ready      out  1     clk_core  0          Tap beat accepted. Low while a beat waits in
+                                                       the tap with a second one behind it, and for
+                                                       single cycles while it waits alone
+                                                       (section 5.3)
 core<k>_tap_data       in   128   clk_core  ignored    16 INT8 or FP8 channels, or 8 BF16
 core<k>_tap_tag        in   19    clk_core  ignored    Position tag
 core<k>_lb_valid       out  1     clk_core  0          Line-buffer beat valid
@@ -213,11 +215,12 @@ s3         s2 east    link 11    n3 spine   link 7
 
 The register block decodes ``ahb_haddr[7:0]`` as word addresses. Only word
 transfers (``ahb_hsize`` = 2) at word-aligned addresses are defined. A write
-to CTRL takes one wait state, because its response depends on its write data,
+to CTRL takes one wait state, because its response depends on its write data.
+A CTRL write of any size other than a word gets ERROR without a wait state,
 and every other OKAY transfer completes without wait states. A write takes
-effect at the end of
-its data phase, and a read returns the register values as they stand in its
-data phase, so it sees every write and commit of an earlier transfer.
+effect at the end of its data phase, and a read returns the register values
+as they stand in its data phase, so it sees every write and commit of an
+earlier transfer.
 
 A configuration write is a write to TILE, EDGE, CLUSTER or ROUTE, and a
 commit is a write of 1 to CTRL bit 0. A write of 0 to CTRL bit 0 completes
@@ -270,10 +273,17 @@ A commit is valid when depth is 1 or 2, width and height lie between depth and
 between neighbours and a live bit on each cluster-edge link that is the
 inverse of its side's tensor-edge bit (the specification, section 7).
 CLUSTER and the partner clusters are not checked.
+The tensor edges must cut the cores into rectangles, one for each tensor.
+The commit check does not test this. With any other set, some corner is
+neither received nor padded.
 A valid commit copies TILE, EDGE, CLUSTER and ROUTE into the shadow and sets
 ``cfg_pending``. The core side loads the shadow with a one-cycle ``cfg_load``
 once all partitions and the aggregator are idle, and ``cfg_pending`` falls
-when the handshake has returned to idle. Writes after a commit reach the
+when the handshake has returned to idle. At an idle cluster, ``cfg_load``
+follows a commit within 4 fabric cycles, and ``cfg_pending`` falls within 12
+fabric cycles of the commit. Otherwise ``cfg_load`` follows within 3 core
+cycles of the cycle in which the last partition or the aggregator becomes
+idle. Writes after a commit reach the
 loaded configuration only through the next commit.
 
 STATUS bits [23:1] are sampled from the core side and may lag by up to 12
@@ -311,8 +321,10 @@ Invalid commit           Any                        The commit gets ERROR and se
 5.2 The commit against traffic
 ------------------------------
 
-``cfg_load`` is raised only when all partitions and the aggregator are idle,
-so a configuration does not change under traffic. The core presents the first
+``cfg_load`` is raised only when all partitions and the aggregator are idle.
+The cluster can also be idle between two tiles of a layer, so software
+commits the next layer only once every core has presented the last tap beat
+of the current layer. The core presents the first
 tap beat of a layer only after ``cfg_pending`` has read 0 for that layer's
 commit, and restarts the tile parity at 0. A beat presented earlier is taken
 under the previous configuration, and the outcome is not defined.
@@ -324,8 +336,12 @@ Each partition holds two tiles, one in each slot. Tile t + 2 has the parity
 of tile t and needs its slot. Its beats are still accepted at the tap while
 the edge-buffer entries that they need are free, and its band flits wait in
 the edge buffers until each receiver has released tile t and returned a
-token. When a beat needs an entry that still holds an unsent flit,
-``tap_ready`` is 0 until that entry has been read. No beat of tile t + 2
+token. When a beat needs an entry that still holds an unsent flit, it waits
+in the tap with at most one beat behind it until that entry has been read.
+The first beat of a tile also waits while three earlier tiles wait for a
+free slot for their padding. ``tap_ready`` is 0 while a second beat waits
+behind a waiting one, and can be 0 for single cycles while a beat waits
+alone. No beat of tile t + 2
 appears at a partition's line-buffer port before that partition's own
 release of tile t, because its padding waits for the free slot and its
 flits for the token.
@@ -350,6 +366,11 @@ It is freed after the older slot, its ``rdy_valid`` then falls, and its
 tokens follow those of the older slot. A second pulse in the meantime has no
 further effect.
 
+``rdy_valid[p]`` rises 3 cycles after the line-buffer port accepts the last
+beat of the tile. It falls 3 cycles after the release pulse that frees the
+slot, and a younger slot freed by the older slot's release falls one cycle
+after the older.
+
 5.6 Padding against received beats
 ----------------------------------
 
@@ -365,7 +386,7 @@ apart.
 --------------------------------------
 
 A sender's credit count runs from 0 to the depth of the receive buffer at its
-peer, which is ``INBOUND_DEPTH`` (6) for a partition and 6 for the
+peer, which is ``INBOUND_DEPTH`` (7) for a partition and 6 for the
 aggregator. A
 flit leaves only with a count above 0, and a flit sent and a credit received
 in the same cycle leave the count unchanged. A peer does not return more
@@ -408,8 +429,9 @@ cluster that no flit is going to leaves in a return-only beat
 --------------------------
 
 A tap beat whose tag is out of range for the loaded configuration, or not at
-the expected position, is accepted and dropped, and ``sts_tag_error`` is set
-until the next ``cfg_load`` or core reset. The expected position does not
+the expected position, is accepted, and dropped when it reaches the head of
+the tap. ``sts_tag_error`` is then set until the next ``cfg_load`` or core
+reset. The expected position does not
 move, so later beats are dropped too until the core sends the expected one.
 
 ===========
@@ -424,8 +446,10 @@ cover them.
 
 ``rst_core_n`` passes ``hxu_reset_sync`` and one register in the top, and one
 more register at each partition pin (the specification, section 3.2). The
-core domain enters reset a few cycles after ``rst_core_n`` falls, and leaves
-it in the same cycle in all partitions and in the top. The first cycle
+outputs of ``hxu_top`` reach their reset values at the fifth rising edge of
+``clk_core`` after ``rst_core_n`` falls, or at the sixth if the first stage
+of ``hxu_reset_sync`` resolves late. The core domain leaves reset in the
+same cycle in all partitions and in the top. The first cycle
 after the core reset is the first cycle in which all
 ``core<k>_tap_ready`` and ``noc_rx_ready`` are 1, and they become 1
 together. A tap beat or NoC beat offered in that cycle is accepted.

@@ -176,7 +176,7 @@ in bits [143:128]. The header fields are listed below.
 Bits      Field   Meaning
 ========= ======= ======================================================
 [143:142] mark    Vertical link: {forward east, forward west}.
-                  Side link: {from north, corner}
+                  Side link: {from north, corner}, both 0 in a band flit
 [141]     parity  Tile parity
 [140:135] group   Channel group
 [134]     depth   Depth index within the band (section 5.3)
@@ -262,8 +262,13 @@ col < depth and W is not a tensor edge, and east when col >= width - depth and
 E is not a tensor edge. A narrow tile (width < 2 x depth) therefore marks some
 flits for both sides.
 
-The tap holds ``tap_ready`` low while an edge buffer that the beat must be
-written to still holds a valid entry at its address.
+The tap holds up to two beats and writes the older one. That beat waits
+while an edge buffer that it must be written to still holds a valid entry at
+its address. The first beat of a tile also waits while three earlier tiles
+wait for a free slot for their padding. ``tap_ready`` is a register, so it is
+0 while the older beat waits with a second one behind it, and it can be 0 for
+single cycles while the beat waits alone. A beat's tag is checked, and its
+tile started, when it is the older beat.
 
 5.3 Edge buffer
 ---------------
@@ -360,9 +365,9 @@ E link, corner from south  H + 2 + i         W + 2 + x
 
 The padding generator fills every region behind a tensor edge with zero beats
 (``pad`` = 1). It pads an edge region when its side is a tensor edge, and a
-corner when either of its sides is. It pads tile t once the tap has accepted
-the first beat of tile t and slot t mod 2 is free, in group, row and column
-order.
+corner when either of its sides is. It pads tile t in group, row and column
+order once the first beat of tile t has left the tap and slot t mod 2 is
+free, and after the padding of tile t - 1 has ended.
 
 5.7 Readiness
 -------------
@@ -382,7 +387,9 @@ slot is held until the older one is released.
 ``sts_idle`` is 1 when both slots are free, the tap expects the first beat of
 a tile, all edge buffers and inbound buffers are empty, and every link's
 sender holds every credit granted to it since reset (``INBOUND_DEPTH`` from a
-partition, six from the aggregator) and both open bits.
+partition, six from the aggregator) and both open bits. A slot is taken from
+the start of its tile's padding, or from the completion of one of its
+regions, until its release.
 
 ======
 6. Top
@@ -504,6 +511,12 @@ nothing, so a partner that is one live layer ahead is never lost. A cluster that
 layer first therefore cannot send flits that its partner would count under
 its previous configuration.
 
+Both clusters of a link must make the same sequence of loads at which it is
+live, and one can be at most three such loads ahead of the other. The
+aggregator keeps the count as live loads less received messages, in three
+bits per link, and an assertion fails at a fourth load ahead. Loads that the
+partner does not match pair the layers of the two clusters wrongly.
+
 6.6 Restart after a core reset
 ------------------------------
 
@@ -528,7 +541,8 @@ gates before the lane registers, because a further register would lengthen the
 end-to-end credit loop of section 8.4. The NoC output arbitrates by round
 robin over the twelve link numbers, and a beat also carries all returns owed
 to its destination. Returns owed to a cluster that no flit is going to leave
-in a return-only beat.
+in a return-only beat. A tile token owed to a partner is on the NoC within 32
+cycles of the release while the NoC accepts every beat.
 
 The west merge and the east arbitration pick by round robin over their six
 lanes, each from a registered request per lane. The request is loaded with
@@ -551,8 +565,10 @@ The commit copies the registers into a shadow held until the core side
 acknowledges. The core side raises ``cfg_load`` for one cycle when every
 partition reports ``sts_idle`` and the aggregator is idle. The aggregator is
 idle when no flit is held in its receive buffers, merge and arbitration
-registers, staging buffers, trunk stations or NoC output register or arrives
-from the NoC, and no layer-ready message waits to be sent. ``cfg_pending`` is readable, and a configuration
+registers, staging buffers or trunk stations, no beat is held in its NoC
+output register or skid entry, no flit arrives from the NoC, and no
+layer-ready message waits to be sent. A return-only beat counts as well, so
+a load waits until the NoC has taken it. ``cfg_pending`` is readable, and a configuration
 write or a commit while it is set gets an AHB-Lite ERROR response and changes
 nothing. A commit of an invalid configuration also gets ERROR. A
 configuration is invalid when its TILE fields are out of range (section
@@ -562,6 +578,10 @@ for i = 0 to 3), or when a cluster-edge link's live bit equals the tensor-edge
 bit of the side that it serves (link i and core i's N, link 4 + i and core
 4 + i's S, links 8, 9, 10 and 11 and the W of cores 0 and 4 and the E of
 cores 3 and 7).
+
+The tensor edges must cut the cores into rectangles, one for each tensor.
+The commit check does not test this. With any other set, some corner is
+neither received nor padded.
 
 7.1 Register map
 ----------------
