@@ -467,8 +467,9 @@ whose address phase falls in it is captured.
 
 During a core reset the fabric clock, ``rst_fab_n`` and the AHB-Lite port go
 on as usual. The reset clears the loaded configuration but not the registers,
-so the configuration is loaded again by a write of COMMIT. The top's ports
-behave as below during and after the reset.
+so the configuration is loaded again by a write of COMMIT, unless a commit
+was pending when the reset began (STATUS [0] below). The top's ports behave
+as below during and after the reset.
 
 ====================== ============================== ==========================================
 Port                   During the reset               After the reset
@@ -493,7 +494,11 @@ AHB-Lite ports         Unaffected, and a commit may   Unaffected
                        be made
 STATUS [0]             Unchanged                      A pending commit is loaded once the
                                                       partitions and the aggregator are idle,
-                                                      and cfg_pending then falls
+                                                      and cfg_pending then falls. After a
+                                                      reset that began in the last three
+                                                      fabric cycles before cfg_pending fell,
+                                                      the kept configuration is loaded again
+                                                      (the specification, section 3.3)
 STATUS [23:1]          Not defined                    Correct within 12 fabric cycles after the
                                                       reset
 ====================== ============================== ==========================================

@@ -116,11 +116,20 @@ and ``lb_valid``, ``noc_tx_valid`` and every link ``tx_valid`` are 0.
 A core reset clears every core-side state, including the loaded
 configuration, both readiness slots, all buffers, credits and tokens. The
 fabric registers keep their values. A commit that was pending when the core
-reset began completes after it, once the partitions are idle. Because the
-cluster-edge peers share the chip's core reset, a core reset is taken in all
-clusters in the same window. A NoC beat that was waiting at ``noc_rx`` or in
-the NoC during the reset can still arrive afterwards. Section 6.6 states how
-such beats are discarded.
+reset began completes after it, once the partitions and the aggregator are
+idle, and ``cfg_pending`` falls after that load. The fabric side sees
+``rst_core_n`` through a synchroniser of its own, up to three fabric cycles
+late, so a reset that begins in the last fabric cycles before ``cfg_pending``
+falls is seen only after the fall. The loaded configuration is then kept
+through the reset and loaded again (``cfg_load``) once the partitions and the
+aggregator are idle. Every reset that the fabric side sees within three
+fabric cycles after ``cfg_pending`` has fallen is taken in the same way,
+whenever it began.
+
+Because the cluster-edge peers share the chip's core reset, a core reset is
+taken in all clusters in the same window. A NoC beat that was waiting at
+``noc_rx`` or in the NoC during the reset can still arrive afterwards.
+Section 6.6 states how such beats are discarded.
 
 A fabric reset returns every register to its reset value and ends the AHB-Lite
 transfer in progress. The core side keeps its loaded configuration and goes on

@@ -24,6 +24,7 @@ module hxu_cfg_cdc
   // Core side
   input  logic                              clk_core,
   input  logic                              rst_core_n,
+  input  logic                              rst_core_async_n,
   input  logic [7:0]                        part_idle,
   input  logic                              aggr_idle,
   output logic                              cfg_load,
@@ -44,31 +45,85 @@ module hxu_cfg_cdc
   // Fabric side
   // ----------------------------------------------------------------------
 
+  localparam logic [1:0] SETTLE = 2'd3;
+
+  logic                 core_running;
   logic                 request;
   logic                 pending;
+  logic                 fresh;
+  logic [1:0]           settle;
+  logic                 hold;
+  logic                 keep;
   logic                 acknowledge_fab;
   logic                 shadow_clk;
   logic [CONFIG_W-1:0]  shadow;
 
-  // pending stays set until the acknowledge has returned and dropped.
-  // After a fabric reset the acknowledge alone keeps cfg_pending high.
+  hxu_sync #(.WIDTH(1)) u_core_running_sync (
+    .clk      (clk_fab),
+    .data_in  (rst_core_async_n),
+    .data_out (core_running)
+  );
+
+  // A core reset clears the acknowledge, so an acknowledge seen before the
+  // reset is stale: the request stands until the acknowledge has been low
+  // again (fresh). A reset seen while the commit is pending requests the
+  // load again.
+  //
+  // The core reset reaches the loaded configuration about as soon as the
+  // synchroniser shows it here, so a reset that begins in the last fabric
+  // cycles before pending falls is seen only afterwards. For SETTLE cycles
+  // after the fall, a reset that is seen holds the loaded configuration
+  // through it instead, and the core side loads it again afterwards.
   always_ff @(posedge clk_fab) begin
     if (!rst_fab_n) begin
       request <= 1'b0;
       pending <= 1'b0;
+      fresh   <= 1'b0;
+      settle  <= '0;
+      hold    <= 1'b0;
     end else if (commit) begin
       request <= 1'b1;
       pending <= 1'b1;
+      fresh   <= 1'b1;
+      settle  <= '0;
+    end else if (!core_running) begin
+      if (pending) begin
+        request <= 1'b1;
+        fresh   <= 1'b0;
+      end
+      if (settle != '0) begin
+        hold <= 1'b1;
+      end
+      settle <= '0;
     end else begin
-      if (acknowledge_fab) begin
+      hold <= 1'b0;
+      if (settle != '0) begin
+        settle <= settle - 2'd1;
+      end
+      if (!acknowledge_fab) begin
+        fresh <= 1'b1;
+      end
+      if (request && acknowledge_fab && fresh) begin
         request <= 1'b0;
       end
-      if (!request && !acknowledge_fab) begin
+      if (pending && !request && !acknowledge_fab) begin
         pending <= 1'b0;
+        settle  <= SETTLE;
       end
     end
   end
 
+  // The configuration is kept through a core reset from the acknowledge of
+  // its load to the end of the settle time
+  always_ff @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      keep <= 1'b0;
+    end else begin
+      keep <= (pending && !request) || settle != '0 || hold;
+    end
+  end
+
+  // After a fabric reset the acknowledge alone keeps cfg_pending high
   assign cfg_pending = pending || acknowledge_fab;
 
   // The shadow has no reset, so a fabric reset cannot change it while the
@@ -91,8 +146,11 @@ module hxu_cfg_cdc
 
   logic                 reset_n;
   logic                 request_core;
+  logic                 keep_core;
   logic                 acknowledge;
   logic                 all_idle;
+  logic                 copy;
+  logic                 reload;
   logic                 load;
   logic                 config_clk;
   logic [CONFIG_W-1:0]  loaded_config;
@@ -107,8 +165,16 @@ module hxu_cfg_cdc
     .data_out (request_core)
   );
 
-  // A request that a fabric reset drops before the load is abandoned
-  assign load = request_core && !acknowledge && all_idle;
+  hxu_sync #(.WIDTH(1)) u_keep_sync (
+    .clk      (clk_core),
+    .data_in  (keep),
+    .data_out (keep_core)
+  );
+
+  // A request that a fabric reset drops before the load is abandoned. A
+  // configuration kept through a core reset is loaded again after it.
+  assign copy = request_core && !acknowledge && all_idle;
+  assign load = copy || (reload && all_idle);
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -118,7 +184,7 @@ module hxu_cfg_cdc
     end else begin
       all_idle <= part_idle == '1 && aggr_idle;
       cfg_load <= load;
-      if (load) begin
+      if (copy) begin
         acknowledge <= 1'b1;
       end else if (!request_core) begin
         acknowledge <= 1'b0;
@@ -132,10 +198,20 @@ module hxu_cfg_cdc
     .data_out (acknowledge_fab)
   );
 
-  // Loaded configuration, cleared by a core reset
+  // Follows keep in the reset, so that it is defined once the fabric side
+  // has been reset
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      reload <= keep_core;
+    end else if (load) begin
+      reload <= 1'b0;
+    end
+  end
+
+  // Loaded configuration, cleared by a core reset unless it is kept
   hxu_clock_gate u_config_gate (
     .clk         (clk_core),
-    .enable      (load || !reset_n),
+    .enable      (copy || (!reset_n && !keep_core)),
     .test_enable (test_enable),
     .gated_clk   (config_clk)
   );

@@ -1052,6 +1052,7 @@ module hxu_top
 
     .clk_core          (clk_core),
     .rst_core_n        (core_reset_n),
+    .rst_core_async_n  (rst_core_n),
     .part_idle         (sts_idle),
     .aggr_idle         (aggr_idle),
     .cfg_load          (cfg_load),

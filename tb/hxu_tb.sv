@@ -15,6 +15,10 @@ module hxu_tb
   localparam int     RESET_LENGTH  = 24;
   localparam int     FIRST_ACCESS  = 12;
   localparam int     STATUS_POLLS  = 400;
+  localparam int     COMMIT_READS  = 96;
+  localparam int     LOAD_WAIT     = 400;
+  localparam int     LAYER_WAIT    = 1500;
+  localparam int     SYNC_WINDOW   = 3;
   localparam int     HALO_BOUND    = 135;
   localparam int     NOC_BOUND     = 4;
   localparam realtime FAB_HALF     = 1.0ns;
@@ -1115,6 +1119,192 @@ module hxu_tb
     run_layer(layer_c);
   endtask
 
+  // Commit and read STATUS back to back in one burst. Edge 0 is the fabric
+  // edge at which the commit takes effect, and read i returns cfg_pending as
+  // it stands after edge i + 1. With an offset of 0 or more, rst_core_n falls
+  // half a fabric cycle before edge offset, so that at the offset of the
+  // fall the reset still begins while the commit is pending.
+  task automatic commit_with_reset(input int index, input int offset, input int length, output int fall,
+                                   output longint fall_cycle, output longint load_cycle,
+                                   output logic [LINKS-1:0] missing);
+    transfer_t transfers[$];
+    response_t responses[$];
+    longint    read_cycle [COMMIT_READS];
+    int        ready_base [LINKS];
+    bit        released;
+    bit        raised;
+    longint    start;
+    transfers.push_back(write_of(REG_CTRL, 32'h1));
+    for (int i = 0; i < COMMIT_READS; i++)
+      transfers.push_back(read_of(REG_STATUS));
+    committed_layer = index;
+    released = offset < 0;
+    load_cycle = -1;
+    missing = '0;
+    @(negedge clk_fab);
+    fork
+      ahb(transfers, responses);
+
+      // Reset
+      if (offset >= 0) begin
+        repeat (offset + 2)
+          @(posedge clk_fab);
+        @(negedge clk_fab);
+        rst_core_n = 1'b0;
+        core_reset = 1'b1;
+        wait_core(length - 1);
+        loaded_layer = -1;
+        first_layer = index;
+        @(negedge clk_core);
+        #(0.13ns);
+        rst_core_n = 1'b1;
+        core_reset = 1'b0;
+        released = 1'b1;
+      end
+
+      // Core cycle of each read
+      begin
+        repeat (4)
+          @(posedge clk_fab);
+        for (int i = 0; i < COMMIT_READS; i++) begin
+          @(negedge clk_fab);
+          read_cycle[i] = cycle;
+        end
+      end
+
+      // Layer-ready messages on every live link after the reset
+      begin
+        while (!released)
+          @(negedge clk_core);
+        ready_base = ready_messages;
+        start = cycle;
+        do begin
+          @(negedge clk_core);
+          for (int link = 0; link < LINKS; link++)
+            missing[link] = hxu_ref::link_live(layers[index], link) && ready_messages[link] == ready_base[link];
+        end while (missing != '0 && cycle < start + LOAD_WAIT);
+        if (missing == '0)
+          load_cycle = cycle;
+      end
+    join
+
+    fall = -1;
+    fall_cycle = -1;
+    raised = 1'b0;
+    for (int i = 0; i < COMMIT_READS; i++) begin
+      if (fall < 0 && !responses[i + 1].data[0]) begin
+        fall = i + 1;
+        fall_cycle = read_cycle[i];
+      end else if (fall >= 0 && responses[i + 1].data[0] && !raised) begin
+        raised = 1'b1;
+        fail("reset_commit", $sformatf("cfg_pending read 1 at fabric cycle %0d after it fell at %0d", i + 1, fall));
+      end
+    end
+    if (fall < 0)
+      fail("reset_commit", $sformatf("cfg_pending still set after %0d reads of STATUS", COMMIT_READS));
+  endtask
+
+  // The taps start only after the wait for the layer-ready messages, so that
+  // beats are dropped only when the load has been lost
+  task automatic run_committed(int index, string name);
+    logic [31:0] value;
+    @(negedge clk_core);
+    pending = 1'b0;
+    loaded_layer = index;
+    for (int core = 0; core < CORES; core++) begin
+      core_layer[core] = index;
+      core_tap_on[core] = 1'b0;
+    end
+    start_partners(index);
+    start_taps();
+    wait_done(index, LAYER_WAIT);
+    read_status(value);
+    if (value[23:16] != 8'h00)
+      fail("reset_commit", $sformatf("%s: sts_tag_error set on cores %b", name, value[23:16]));
+    check_status(STATUS_IDLE);
+  endtask
+
+  // A core reset at every fabric cycle of a commit to an idle cluster, all
+  // twelve cluster-edge links live. The fabric side sees a reset that begins
+  // in the last SYNC_WINDOW fabric cycles before cfg_pending falls only after
+  // the fall, and the kept configuration is then loaded after it. With
+  // +strict_order that late load fails as well.
+  task automatic test_reset_commit();
+    bit               strict;
+    int               index;
+    int               last;
+    int               fall;
+    int               length;
+    int               failed;
+    longint           fall_cycle;
+    longint           load_cycle;
+    logic [LINKS-1:0] missing;
+    string            name;
+    strict = $test$plusargs("strict_order");
+    use_clusters(0);
+    watchdog = 40000;
+    power_on();
+
+    // Reference commit with no reset
+    index = new_layer(3, 3, 1, 1, 1);
+    add_tensor(index, -2, 3, -4, 7);
+    program_layer(index);
+    commit_with_reset(index, -1, 0, last, fall_cycle, load_cycle, missing);
+    if (load_cycle < 0)
+      fail("reset_commit", $sformatf("reference: no layer-ready message on links %b", missing));
+    else if (load_cycle >= fall_cycle)
+      fail("reset_commit", "reference: cfg_pending fell before the layer-ready messages");
+    $display("reset_commit: reference, cfg_pending fell at fabric cycle %0d, layer-ready messages %0d cycles before",
+             last, fall_cycle - load_cycle);
+    run_committed(index, "reference");
+
+    for (int offset = 0; offset <= last; offset++) begin
+      failed = errors;
+      name = $sformatf("offset %0d", offset);
+      length = 16 + (offset * 7) % 15;
+      index = new_layer(3, 3, 1, 1, 1);
+      add_tensor(index, -2, 3, -4, 7);
+      program_layer(index);
+      commit_with_reset(index, offset, length, fall, fall_cycle, load_cycle, missing);
+
+      // Load and fall
+      if (load_cycle < 0) begin
+        fail("reset_commit", $sformatf("%s: no layer-ready message on links %b within %0d cycles of the reset",
+                                       name, missing, LOAD_WAIT));
+        $display("reset_commit: %s, reset %0d cycles, cfg_pending fell at fabric cycle %0d, no load seen", name,
+                 length, fall);
+      end else if (load_cycle < fall_cycle) begin
+        $display("reset_commit: %s, reset %0d cycles, cfg_pending fell at fabric cycle %0d, load seen %0d %s", name,
+                 length, fall, fall_cycle - load_cycle, "cycles before the fall");
+      end else begin
+        if (strict || offset < fall - SYNC_WINDOW)
+          fail("reset_commit", $sformatf("%s: cfg_pending fell %0d cycles before the load after the reset", name,
+                                         load_cycle - fall_cycle));
+        $display("reset_commit: %s, reset %0d cycles, cfg_pending fell at fabric cycle %0d, load seen %0d %s", name,
+                 length, fall, load_cycle - fall_cycle, "cycles after the fall");
+      end
+      run_committed(index, name);
+
+      // A plain reset returns a failed offset's cluster to idle, so that the
+      // next offset does not inherit its state
+      if (errors > failed) begin
+        @(negedge clk_core);
+        #(0.21ns);
+        rst_core_n = 1'b0;
+        core_reset = 1'b1;
+        wait_core(RESET_LENGTH);
+        loaded_layer = -1;
+        first_layer = layer_count;
+        @(negedge clk_core);
+        #(0.13ns);
+        rst_core_n = 1'b1;
+        core_reset = 1'b0;
+        wait_core(FIRST_ACCESS);
+        check_status(STATUS_IDLE);
+      end
+    end
+  endtask
+
   // Every combination of tensor edges on some core's tile
   task automatic test_edges();
     int index;
@@ -1626,20 +1816,26 @@ module hxu_tb
       test_name = "workload";
     $display("test %s, core clock period %.3f ns", test_name, period_ns);
     case (test_name)
-      "workload":    test_workload();
-      "halo":        test_halo();
-      "drain":       test_drain();
-      "latency":     test_latency();
-      "reset_core":  test_reset_core();
-      "reset_fab":   test_reset_fab();
-      "edges":       test_edges();
-      "noc":         test_noc();
-      "commit":      test_commit();
-      "tags":        test_tags();
-      "narrow":      test_narrow();
-      "layer_order": test_layer_order();
-      "stalls":      test_stalls();
-      default:       fail("bench", $sformatf("no test named %s", test_name));
+      "workload":     test_workload();
+      "halo":         test_halo();
+      "drain":        test_drain();
+      "latency":      test_latency();
+      // Sign-off takes at most twelve runs, so the commit under a core
+      // reset follows the core reset test in its run
+      "reset_core": begin
+        test_reset_core();
+        test_reset_commit();
+      end
+      "reset_fab":    test_reset_fab();
+      "reset_commit": test_reset_commit();
+      "edges":        test_edges();
+      "noc":          test_noc();
+      "commit":       test_commit();
+      "tags":         test_tags();
+      "narrow":       test_narrow();
+      "layer_order":  test_layer_order();
+      "stalls":       test_stalls();
+      default:        fail("bench", $sformatf("no test named %s", test_name));
     endcase
     finish_run();
   end
