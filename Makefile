@@ -43,7 +43,10 @@ FORCE:
 
 HALO       ?= build/hxu_halo
 HALO_SETUP := flow/hxu_halo/setup.tcl
-HALO_SDC   := constraints/hxu_halo.func.sdc constraints/hxu_halo.shift.sdc constraints/hxu_halo.ports.sdc
+# The stages read the functional SDC (which sources the ports' SDC) and
+# never the shift-mode one, which only sign-off and the own checks read, so
+# a change to the shift constraints rebuilds no stage
+HALO_SDC   := constraints/hxu_halo.func.sdc constraints/hxu_halo.ports.sdc
 HALO_ENV   := DESIGN=hxu_halo BUILD_DIR=$(HALO)
 
 HALO_SYNTH_IN     := $(HALO_RTL) flow/synth.tcl flow/lib/clock_gate_map.v $(FLOW_LIB) $(HALO_SETUP)
@@ -230,12 +233,11 @@ model:
 
 .PHONY: check-halo-placed
 # One session a mode, since each mode's SDC replaces the other's clocks and
-# case analysis. Shift mode skips the unconstrained-endpoint item, which
-# OpenSTA cannot judge behind a clock gate whose test enable is 1.
+# case analysis
 check-halo-placed: $(HALO)/place.odb
 	$(HALO_ENV) DATABASE=$(HALO)/place.odb SDC=constraints/hxu_halo.func.sdc \
 	  $(OPENROAD) -no_init -exit scripts/check_placed.tcl
-	$(HALO_ENV) DATABASE=$(HALO)/place.odb SDC=constraints/hxu_halo.shift.sdc SKIP_UNCONSTRAINED=1 \
+	$(HALO_ENV) DATABASE=$(HALO)/place.odb SDC=constraints/hxu_halo.shift.sdc \
 	  $(OPENROAD) -no_init -exit scripts/check_placed.tcl
 
 # ----------------------------------------------------------------------

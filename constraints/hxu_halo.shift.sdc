@@ -16,9 +16,12 @@ set_clock_uncertainty -hold  8  [get_clocks clk_core]
 # Mode
 # ----------------------------------------------------------------------
 
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# Every scan flip-flop takes SI. The case is set on their SE pins, not on
+# scan_en and test_mode: an ICG whose test enable is held at 1 passes no
+# clock in OpenSTA, which would leave every register behind a clock gate
+# untimed. The clock gates' test enables are timed from the ports instead.
+set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $scan_enables
 
 # ----------------------------------------------------------------------
 # Interfaces

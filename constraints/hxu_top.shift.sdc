@@ -20,10 +20,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------
 
-# Shift: every scan flip-flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# Shift: clock gates open and the reset synchroniser bypassed
-set_case_analysis 1 [get_ports test_mode]
+# Every scan flip-flop takes its scan input. The case is set on their SE
+# pins, not on scan_en and test_mode: an ICG whose test enable is held at 1
+# passes no clock in OpenSTA, which would leave every register behind a
+# clock gate untimed. With test_mode free, both the reset synchroniser's
+# bypass and its two stages are timed, and the clock gates' test enables are
+# timed from the ports.
+set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $scan_enables
 
 # ----------------------------------------------------------------------
 # Derates
@@ -103,6 +107,17 @@ set_input_delay  {*}$core_clock -max 400 $core_scan_inputs
 set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
 set_output_delay {*}$core_clock -max 400 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0   $core_scan_outputs
+
+# ----------------------------------------------------------------------
+# clk_core: test controls
+# ----------------------------------------------------------------------
+
+# scan_en and test_mode also reach the test enables of the clk_fab clock
+# gates, through the crossing bound below
+set test_controls [get_ports {scan_en test_mode}]
+
+set_input_delay  {*}$core_clock -max 400 $test_controls
+set_input_delay  {*}$core_clock -min 0   $test_controls
 
 # ----------------------------------------------------------------------
 # clk_core: reset

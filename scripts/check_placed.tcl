@@ -30,15 +30,8 @@ foreach sdc $::env(SDC) {
     }
   }
 
-  # In shift mode the clock gates' test enable is held at 1, and OpenSTA
-  # then passes no clock edge through an ICG, so the registers behind the
-  # gates read as unconstrained. That mode is checked without that item.
-  set items {-no_clock -multiple_clock -loops -generated_clocks}
-  if {![info exists ::env(SKIP_UNCONSTRAINED)]} {
-    lappend items -unconstrained_endpoints
-  }
   sta::redirect_string_begin
-  check_setup -verbose {*}$items
+  check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks -unconstrained_endpoints
   set report [sta::redirect_string_end]
   foreach line [split $report "\n"] {
     if {[string trim $line] ne ""} {

@@ -52,11 +52,14 @@ step halo_scan_flush make scan-flush-halo NETLIST=build/hxu_halo/place.v
 # Constraints before routing at both levels
 step halo_early signoff run signoff/hxu_halo.toml --early build/hxu_halo/place.odb --out "$out/early_halo"
 
-# The top, synthesised against the views of the placed partition
+# The top, synthesised and placed against the views of the placed
+# partition. Its constraints are judged on the placed netlist, which holds
+# the scan flip-flops that the shift mode names.
 views=build/hxu_halo/abstract_place
 step halo_views make abstract-halo-place
 step top_synth  make synth-top
-step top_early  signoff run signoff/hxu_top.toml -D halo_views=$views --early build/hxu_top/synth/hxu_top.v --out "$out/early_top"
+step top_place  make place-top
+step top_early  signoff run signoff/hxu_top.toml -D halo_views=$views --early build/hxu_top/place.odb --out "$out/early_top"
 
 echo
 for name in "${failures[@]}"; do

@@ -61,6 +61,13 @@ name     = "rst_core_n"
 modes    = ["shift"]
 input_ns = [0.0, 0.400]
 
+# scan_en and test_mode reach the clock gates' test enables in shift mode,
+# and are timed there like the scan ports
+[[timing.port]]
+name     = "test_mode"
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+
 # Shift mode keeps the functional budgets of each interface
 [[timing.port]]
 name      = "core*"
@@ -115,7 +122,7 @@ lib    = { slow = "$halo_views/hxu_halo_slow.lib", fast = "$halo_views/hxu_halo_
 scheme = "reset"
 from   = ["rst_core_n"]
 modes  = ["func"]
-reason = "asynchronous core reset, released through hxu_reset_sync"
+reason = "asynchronous core reset, released through hxu_reset_sync, and watched by the configuration handshake through its own hxu_sync on clk_fab"
 
 # rst_fab_n is the AHB-Lite HRESETn, deasserted synchronously to clk_fab
 # (specification, resets) and timed on clk_fab by the SDC, so it is no
@@ -123,14 +130,14 @@ reason = "asynchronous core reset, released through hxu_reset_sync"
 # handshakes below.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_cdc.request_reg", "u_cfg_cdc.acknowledge_reg", "u_sts_cdc.request_reg", "u_sts_cdc.acknowledge_reg"]
-reason = "request and acknowledge flags of the configuration and status handshakes, each through a two-stage hxu_sync into the other clock"
+from   = ["u_cfg_cdc.request_reg", "u_cfg_cdc.acknowledge_reg", "u_cfg_cdc.keep_reg", "u_sts_cdc.request_reg", "u_sts_cdc.acknowledge_reg"]
+reason = "request, acknowledge and keep flags of the configuration and status handshakes, each through a two-stage hxu_sync into the other clock"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_cdc.shadow[*]_reg"]
 to     = ["u_cfg_cdc.loaded_config[*]_reg"]
-reason = "the configuration shadow is written only at a commit, before its request is raised, and the core side loads it through a clock gate enabled from the synchronised request"
+reason = "the configuration shadow is written only at a commit, before its request is raised, and the core side loads it through a clock gate enabled from the synchronised request, and clears it in a core reset only while the synchronised keep flag is low"
 
 [[crossing]]
 scheme = "qualified"

@@ -7,7 +7,9 @@
 
 TOP       ?= build/hxu_top
 TOP_SETUP := flow/hxu_top/setup.tcl
-TOP_SDC   := constraints/hxu_top.func.sdc constraints/hxu_top.shift.sdc
+# The stages read the functional SDC only; the shift-mode one is read by
+# sign-off and the own checks
+TOP_SDC   := constraints/hxu_top.func.sdc
 TOP_ENV   := DESIGN=hxu_top BUILD_DIR=$(TOP)
 
 # The partition is a black box here, read as its abstract. Synthesis,
