@@ -12,7 +12,17 @@ with end-to-end credits, and the AHB-Lite register block.
 
 ![Finished partition hxu_halo (run halo_r33): macro row across the middle, M2 to M5](doc/images/hxu_halo_r33.png)
 
-The design is **not signed off**. Both levels reach GDS from the make
+The design is **not signed off**. The RTL of this commit mends the
+configuration commit under a core reset (record "Commit under a core reset
+and shift-mode constraints"): a core reset that begins while `cfg_pending`
+reads 1 no longer loses the commit. That change lies in the top alone, and
+every top layout named below was built from the RTL before it, so the top
+has to be laid out and signed off again. The shift-mode SDC of both levels
+now holds the scan flip-flops' SE pins instead of `scan_en` and
+`test_mode`, so that the registers behind clock gates are timed in shift
+mode too. The figures below were read under the earlier shift-mode SDC.
+
+Both levels reach GDS from the make
 chain. The partition is signed off: its whole `signoff run` on halo_r33
 (halo_signoff_r33, recorded in `runs/signoff.csv`) reads SIGNOFF PASS, with
 setup +8.8 ps at SS and hold +0.8 ps at FF. The flow's mend stage gave
@@ -129,6 +139,8 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition port registers | within 50 ps of the mean arrival | 228.5 to 264.9 ps at SS (20.6 ps from the mean), 20.6 ps at FF on halo_r33; 227.5 to 264.0 ps on halo_r32; earlier readings (155.9 to 176.0 ps) left the wires out | physical_halo_r33, physical_halo_r32, `make check-physical-halo` |
 | Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist; top 6 chains, 73,561 flops with the partitions, pass on the finished netlists of both levels; top_r3d: 6 chains, 73,561 flops, pass (1,342 s); top_r3e: pass (1,600 s) | scan_flush_route, scan_flush_r2, scan_flush_r3c, scan_flush_r3d, scan_flush_r3e |
 | Port buffers behind partition pins | every top port that reaches a partition meets only buffers at both levels | 2,424 ports, pass (finished top of top_r3e with the partition of halo_r33) | port_buffers_r3e, `make check-port-buffers` |
+| Commit under a core reset | no commit lost | a reset at every fabric cycle from the commit to the fall of `cfg_pending` (offsets 0 to 8): the load follows every reset, before the fall at offsets 0 to 6 and after it at 7 and 8; on the earlier RTL the commit was lost at offsets 1 to 8 | reset_commit_bench, `make commit-order` |
+| Shift-mode constraints | every scan flop clocked, no unconstrained endpoint | the partition's placed-database gate passes with its unconstrained-endpoint item (4,032 endpoints under the earlier shift-mode SDC); early sign-off passes at both levels | shift_gate_halo, early_r34 |
 | Four-state reset | no control output unknown | pass at both levels (23 and 462 signals) | `make four-state` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` in CI |
 | Mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` in CI |
@@ -148,9 +160,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the four-state reset simulation, the ECO report parser check, the GDS date check, the partition flow through
-placement with its placed-database gate, floorplan check and scan flush, and
-`signoff run --early` at both levels. Other targets:
+levels, the four-state reset simulation, the ECO report parser check, the
+GDS date check, the port-buffer check on its cases, the partition flow
+through placement with its placed-database gate, floorplan check and scan
+flush, the top through placement, and `signoff run --early` on both placed
+databases. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -167,6 +181,7 @@ placement with its placed-database gate, floorplan check and scan flush, and
 | `make check-port-buffers`, `check-port-buffers-cases` | Top ports that reach partition pins meet only buffers at the top and behind those pins inside the partition (`scripts/port_buffers.py`, on both finished netlists), and the check on its cases: good netlists, top logic on such a port, logic behind a partition pin, an unparsed statement and a top without a partition |
 | `make check-gds-dates` | The clearing of a GDS stream's dates (`scripts/gds_zero_dates.py`, run after each stream so that an unchanged database streams to the same file) on a good stream and on a cut-off one, one without ENDLIB and one with a short date record |
 | `make flat-timing` | Flat timing of both levels in sta, every mode at SS and FF |
+| `make commit-order` | The bench's `reset_commit` with `+strict_order`, a listed miss (see Open items) |
 | `make model` | Murphi models of the link protocol (about five minutes) |
 
 `build/` holds every result and is not committed. `scripts/congestion_png.py` draws the overflow map of a global route's congestion report, and `scripts/bump_sources.py` writes the top's supply feed points (`signoff/hxu_top.bumps.toml`).
@@ -178,15 +193,28 @@ every port and register, `doc/integration.rst` the budgets and pin order for
 chip integration, and `doc/design_review.rst` the review findings with their
 covering runs.
 
-## RTL freeze
+## RTL changes
 
-The RTL is frozen at the RTL of commit 12aaa67, the last commit that
-changed `rtl/`, and every back-end run from here on builds that RTL. The
-runs since then (partition routing, ECO and sign-off, top clock tree and
-global route) called for no RTL change: their misses lie in slews,
-routing and the floorplan. A later RTL change needs a reason from a
+Every back-end run in the tables above, up to top_r3f and halo_r33, built
+the RTL of commit 12aaa67. The only later RTL change is the commit
+handshake in `hxu_cfg_cdc` (and the raw `rst_core_n` that `hxu_top` feeds
+it), made because the bench test `reset_commit` failed: on the earlier RTL
+a core reset that began 1 to 8 fabric cycles after a commit lost it. The
+partition's RTL is unchanged. A further RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit.
 
 ## Open items
 
-See `signoff/pending` and `tb/pending` for every miss with its figure.
+See `signoff/pending` for every sign-off miss with its figure. Beside it:
+
+- `make commit-order` runs `reset_commit` with `+strict_order` and fails.
+  A core reset that begins in the last two fabric cycles before
+  `cfg_pending` falls is seen by the fabric side's synchroniser only after
+  the fall, so the kept configuration is loaded after the reset, after
+  `cfg_pending` has read 0 (offsets 7 and 8, loads 41 and 50 core cycles
+  after the fall). No synchronous design can see an asynchronous reset in
+  the cycle in which it begins. The documents state this behaviour, and
+  the bench's own run of `reset_commit` checks it.
+- The top of this RTL has not been laid out or signed off, and flat timing
+  and the top's scan flush have not been run on it or under the new
+  shift-mode SDC.
