@@ -146,9 +146,10 @@ if {[get_property [lindex [get_cells u_halo_*] 0] is_hierarchical]} {
 
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
 
-# rst_core_n is asynchronous and only reaches the first stage of
-# hxu_reset_sync in this mode. Its wire is held to one core period so that
-# the release arrives at the synchroniser within the cycle it is sampled.
+# rst_core_n is asynchronous and only reaches the first stages of
+# hxu_reset_sync and of the commit handshake's synchroniser on clk_fab in
+# this mode. Its wire is held to one core period so that the release
+# arrives at each synchroniser within the cycle it is sampled.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 # No hold check on the asynchronous reset, the synchroniser resolves it
 set_false_path -hold -from [get_ports rst_core_n]
