@@ -495,10 +495,11 @@ AHB-Lite ports         Unaffected, and a commit may   Unaffected
 STATUS [0]             Unchanged                      A pending commit is loaded once the
                                                       partitions and the aggregator are idle,
                                                       and cfg_pending then falls. After a
-                                                      reset that began in the last three
-                                                      fabric cycles before cfg_pending fell,
-                                                      the kept configuration is loaded again
-                                                      (the specification, section 3.3)
+                                                      reset that began in the last fabric
+                                                      cycles before cfg_pending fell, and so
+                                                      was seen only after the fall, the kept
+                                                      configuration is loaded again (the
+                                                      specification, section 3.3)
 STATUS [23:1]          Not defined                    Correct within 12 fabric cycles after the
                                                       reset
 ====================== ============================== ==========================================

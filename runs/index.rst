@@ -190,4 +190,7 @@ function_r34                 hxu_top  function     -        -         -         
 shift_gate_head              hxu_halo placed gate  -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
 shift_gate_halo              hxu_halo placed gate  -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
 early_r34                    both     early        -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
+top_r4_trial                 hxu_top  clock tree   +17.8    0.0       +9.7       -        -     67.2% util   Commit under a core reset and shift-mode constraints
+halo_r34_cts                 hxu_halo clock tree   -2.7     -2.7      -2.3       -        -     50.7% util   Commit under a core reset and shift-mode constraints
+halo_r34_grt                 hxu_halo global route +4.7     0.0       -5.2       0        -     50.9% util   Commit under a core reset and shift-mode constraints
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -109,9 +109,23 @@ hold path there is the functional ``rst_core_n`` input at -5.2 ps, which
 the ECO stage repairs. Shift timing after routing is judged by the
 partition's sign-off and, for the top, by its next layout.
 
+A trial top of this RTL (run top_r4_trial: synthesis, placement and clock
+tree on the partition's globally routed views) reads setup +17.8 ps at SS
+and hold +9.7 ps at FF in functional mode after its clock stage, which
+added 3,493 hold buffers. Its global route was stopped to free the machine
+for the partition, and it was not judged in shift mode.
+
+The partition was rebuilt from the committed flow and RTL (run halo_r34),
+and its clock tree and global route repeat halo_r32's figures exactly
+(setup -2.7 ps and +4.7 ps at SS, hold -2.3 ps and -5.2 ps at FF, 0
+overflow). Its route stage had brought the violations to 7 at the
+seventeenth iteration after 9,300 s, where halo_r32's took 6,500 s in all,
+and it has not reached the ECO stage, GDS or sign-off.
+
 3. Not run
 ==========
 
 The top has not been laid out on this RTL: the crossings, equivalence,
 slack, flat-timing and scan-flush checks of the new handshake and of the
-top's shift mode wait for that layout.
+top's shift mode wait for that layout. The partition's whole sign-off
+under the new shift-mode SDC waits for its rebuild to reach GDS.

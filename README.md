@@ -218,3 +218,7 @@ See `signoff/pending` for every sign-off miss with its figure. Beside it:
 - The top of this RTL has not been laid out or signed off, and flat timing
   and the top's scan flush have not been run on it or under the new
   shift-mode SDC.
+- The partition has not been signed off under the new shift-mode SDC. Its
+  rebuild from the committed flow and RTL (halo_r34) had reproduced
+  halo_r32's clock tree and global route figures when it was recorded, and
+  has not reached GDS.
