@@ -790,14 +790,15 @@ cells, no routing below M6) stands on the north edge a third of the way
 from the west end, where the second north partition would stand, and the
 north row opens a gap for it. The south row lines up with north columns 1
 to 3, and only column 0 is offset, by 22 um. The coordinates below are in
-um, as the floorplan script places them.
+um, as they stand in the floorplan. The script asks for the south row at
+0.27, and the macro placer puts it on the placement grid 0.042 higher.
 
 ============================================== ==================== ==============
 Object                                         x                    y
 ============================================== ==================== ==============
 Die                                            0 to 716             0 to 252.99
-South row S0, S1, S2, S3, each 128.0 wide      116, 256, 396, 536   0.27 to 108.27
-Spine                                          0 to 716             108.27 to 144.72
+South row S0, S1, S2, S3, each 128.0 wide      116, 256, 396, 536   0.31 to 108.31
+Spine                                          0 to 716             108.31 to 144.72
 North row N0, N1, N2, N3, each 128.0 wide      94, 256, 396, 536    144.72 to 252.72
 Keep-out                                       224 to 254           212.99 to 252.99
 West region north, link 8 buffers              0 to 92              144.72 to 252.99
