@@ -12,8 +12,9 @@ reviewed again in the same way, and once more after the changes to the link
 protocol across cluster edges (R18 to R26). Each finding was shown with a failing case,
 and each is fixed in the specification. The findings are listed below with
 the fix, the testbench run (by its plusarg) or flow run that covers it, and
-the state of that run. R27 was found by a bench run and R28 by a global
-route of the top, not by review, and both are kept here with the others. Section numbers in the table are those of the
+the state of that run. R27 and R29 were found by bench runs, R28 by a global
+route of the top and R30 by the placed-database gate, not by review, and
+they are kept here with the others. Section numbers in the table are those of the
 specification.
 
 ==== ======== ====================================== ====================================== ======================== ===========
@@ -185,6 +186,20 @@ R28  High     Global routing of the top overflowed   The spine grows to 36.45 um
               about 940 horizontal tracks, and six
               lanes' 145-bit buses ran into the
               50 um east column.
+R29  High     A core reset that began after the core The fabric side sees rst_core_n        +test=reset_core         Passed
+              side had loaded a commit, while        through its own synchroniser and asks  (reset_commit)
+              cfg_pending still read 1, cleared the  for the load again. A reset that it
+              loaded configuration and the           sees only after cfg_pending has fallen
+              acknowledge. The fabric side took that keeps the loaded configuration, which
+              as a finished handshake, no cfg_load   is loaded again after the reset (3.3).
+              followed the reset, and every tap beat
+              of the layer was dropped.
+R30  Medium   The shift-mode SDC held scan_en and    The case is set on the SE pins of the  Placed-database gate,    Part run
+              test_mode at 1 on the ports, so every  scan flip-flops, and the clock gates'  early sign-off, flat
+              clock gate's test enable was constant. test enables are timed from the ports. timing
+              OpenSTA then passes no clock through
+              an ICG, and no register behind a clock
+              gate was timed in shift mode.
 ==== ======== ====================================== ====================================== ======================== ===========
 
 The states were read on the commit that carries this table. Passed means
@@ -195,6 +210,9 @@ flat timing for R8, and for R13 a bench case that fills the NoC queues of
 two peer clusters, which is not among the runs. R11 passed the
 utilisation check at placement only (48%, before the tree and hold buffers).
 R17 is open until flat timing has checked the balance of the two trees.
+R30 passes the partition's placed-database gate and early sign-off at both
+levels, and flat timing of the top under the new shift-mode SDC has not
+been run.
 
 One finding was not changed. The NoC port carries one flit a beat for all
 twelve cluster-edge links, and the cluster edge drains much more slowly than
