@@ -158,6 +158,7 @@ proc free_origin {inst width} {
 # of the mended drivers and their signal nets, which need new wires.
 proc mend_slow_drivers {drivers slew_target} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set mended {}
   set nets {}
   foreach name $drivers {
@@ -184,7 +185,7 @@ proc mend_slow_drivers {drivers slew_target} {
     }
     $inst setLocation $x [lindex [$inst getLocation] 1]
     lappend mended $name
-    utl::info FLW 452 "$name: $old to $master at x [format %.3f [expr {$x / 1000.0}]],\
+    utl::info FLW 452 "$name: $old to $master at x [format %.3f [expr {double($x) / $units}]],\
       load slew [format %.1f $start_slew] to [format %.1f $slew] ps on the present wires"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
