@@ -152,6 +152,13 @@ scan_in[5]     clk_fab    The top's fabric-clock logic, to scan_out[5]
 
 No chain mixes clocks or ends on the first stage of a synchroniser.
 
+In shift mode the scan ports, ``scan_en`` and ``test_mode`` are timed like
+the core ports, with 400 ps outside and a minimum input delay of 0 ns against
+``clk_core`` (``scan_in[5]`` and ``scan_out[5]`` against ``clk_fab``, with
+1.0 ns). ``scan_en`` and ``test_mode`` reach the test enables of the clock
+gates in both clock domains, so they must be held steady through the whole
+shift and change only between shift and capture.
+
 ======
 6. NoC
 ======
