@@ -635,6 +635,13 @@ module hxu_tb
              test_name, layer_count, tap_beats, lb_beats, noc_checked);
     if (ready_delay >= 0)
       $display("%s: rdy_valid rises %0d cycles after the last beat of its tile", test_name, ready_delay);
+    if (token_timed > 0) begin
+      $display("%s: tile token on the NoC at most %0d cycles after the release, %0d timed, %0d behind a refused beat",
+               test_name, token_worst, token_timed, token_untimed);
+      $display("FIGURE token_cycles %0d", token_worst);
+    end else begin
+      $display("%s: no tile token timed, %0d behind a refused beat", test_name, token_untimed);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

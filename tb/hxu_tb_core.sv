@@ -320,6 +320,20 @@ module hxu_tb_core
       seen_even.delete();
   endtask
 
+  // Tokens owed on this core's live cluster-edge links
+  function automatic void owe_tokens();
+    for (int link = 0; link < LINKS; link++) begin
+      if (hxu_ref::link_core(link) == CORE && hxu_ref::link_live(layer, link)) begin
+        if (token_tail[link] - token_head[link] == TOKEN_RING) begin
+          fail(name, $sformatf("more than %0d tile tokens owed on link %0d", TOKEN_RING, link));
+        end else begin
+          token_release[link][token_tail[link] % TOKEN_RING] = cycle;
+          token_tail[link]++;
+        end
+      end
+    end
+  endfunction
+
   // A release of the younger tile is recorded and takes effect with the
   // release of the older one
   task automatic drive_release();
@@ -337,8 +351,11 @@ module hxu_tb_core
           recorded_releases++;
         end else begin
           free_slot(slot);
-          if (slot_recorded[other])
+          owe_tokens();
+          if (slot_recorded[other]) begin
             free_slot(other);
+            owe_tokens();
+          end
         end
       end
     end

@@ -32,6 +32,9 @@ module hxu_tb_noc
   // cycles after its tap beat is accepted
   localparam int TAP_TO_PIN = 4;
 
+  // A tile token is on the NoC this many cycles after its release at most
+  localparam int TOKEN_BOUND = 32;
+
   localparam int UP_IDLE    = 0;
   localparam int UP_WAITING = 1;
   localparam int UP_SENDING = 2;
@@ -114,6 +117,8 @@ module hxu_tb_noc
       up_head[link] = 0;
       up_tail[link] = 0;
       ready_messages[link] = 0;
+      token_head[link] = 0;
+      token_tail[link] = 0;
       for (int slot = 0; slot < 2; slot++) begin
         down_tile[link][slot] = slot;
         down_count[link][slot] = 0;
@@ -387,6 +392,35 @@ module hxu_tb_noc
       noc_latency[link] = cycles;
   endfunction
 
+  // Release to NoC port of the oldest tokens owed on a link. A token is
+  // timed only if no beat was refused at noc_tx since its release, because
+  // the bound holds while the NoC accepts every beat.
+  function automatic void time_tokens(int link, int tokens);
+    longint released;
+    int     cycles;
+    string  name;
+    name = $sformatf("noc link %0d", link);
+    for (int count = 0; count < tokens; count++) begin
+      if (token_head[link] == token_tail[link]) begin
+        fail(name, "tile token with no release owing it");
+        return;
+      end
+      released = token_release[link][token_head[link] % TOKEN_RING];
+      token_head[link]++;
+      cycles = int'(cycle - released);
+      if (token_refused >= released) begin
+        token_untimed++;
+      end else begin
+        token_timed++;
+        if (cycles > token_worst)
+          token_worst = cycles;
+        if (cycles > TOKEN_BOUND)
+          fail(name, $sformatf("tile token on the NoC %0d cycles after the release at cycle %0d, bound %0d", cycles,
+                               released, TOKEN_BOUND));
+      end
+    end
+  endfunction
+
   task automatic take_flit(int link, logic [FLIT_W-1:0] flit);
     logic [DATA_W-1:0] expected;
     layer_t layer;
@@ -561,6 +595,8 @@ module hxu_tb_noc
             up_open[link][up_pointer[link]] = 1'b1;
             up_pointer[link] ^= 1;
           end
+          if (tokens != 0)
+            time_tokens(link, tokens);
           up_credits[link] += credits;
           if (up_credits[link] > E2E_CREDITS)
             fail(name, $sformatf("%0d end-to-end credits granted to the partner", up_credits[link]));
@@ -603,6 +639,8 @@ module hxu_tb_noc
         fail("noc", "outbound beat withdrawn or changed before it was taken");
       tx_waiting = noc_tx_valid && !noc_tx_ready;
       tx_waiting_data = noc_tx_data;
+      if (tx_waiting)
+        token_refused = cycle;
       if (noc_tx_valid && noc_tx_ready)
         take_beat(noc_tx_data);
 

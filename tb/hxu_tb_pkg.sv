@@ -126,6 +126,17 @@ package hxu_tb_pkg;
   longint           noc_order_checked = 0;
   longint           noc_credit_stops = 0;
 
+  // Tile tokens owed to partners, by the cycle of their release
+  localparam int TOKEN_RING = 4;
+
+  longint token_release[LINKS][TOKEN_RING] = '{default: '{default: 0}};
+  int     token_head[LINKS] = '{default: 0};
+  int     token_tail[LINKS] = '{default: 0};
+  longint token_refused = -1;
+  int     token_timed = 0;
+  int     token_untimed = 0;
+  int     token_worst = -1;
+
   function automatic bit peer_exists(int cluster);
     return cluster != int'(clusters.own)
            && (cluster == int'(clusters.north) || cluster == int'(clusters.south)
