@@ -122,6 +122,16 @@ overflow). Its route stage had brought the violations to 7 at the
 seventeenth iteration after 9,300 s, where halo_r32's took 6,500 s in all,
 and it has not reached the ECO stage, GDS or sign-off.
 
+The specification (section 6.7) bounds a tile token owed to a partner to
+32 cycles from its release to the NoC while the NoC takes every beat. The
+bench now times every such token from the release that owes it to the beat
+on ``noc_tx`` that carries it, leaving out a token behind a refused beat,
+and fails over 32 cycles. Over the twelve runs (run token_bench) the largest
+is 16 cycles, in the workload run on link 9. The tags run owes no token, and
+the noc and narrow runs leave 47 and 71 tokens untimed behind their random
+stalls. With the bound set to 10 in a trial copy, the check failed on
+tokens of 11 to 16 cycles.
+
 3. Not run
 ==========
 

@@ -113,6 +113,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Halo drain, inner-column core (`bench_halo_cycles`) | 135 cycles | 121 | bench `+test=halo`, `signoff --only bench` |
 | Tap to line-buffer latency (`bench_latency_cycles`) | 11 cycles | 9 (neighbour 7, corner 9) | bench `+test=latency` |
 | Cluster-edge pin to NoC port (`bench_noc_latency_cycles`) | 4 cycles | 4 (west 4, east 3) | bench `+test=latency` |
+| Tile token on the NoC after its release (`bench_token_cycles`) | 32 cycles | 16 at most over the twelve runs (workload, link 9) | token_bench, bench in every run |
 | Partition cells, plan 26,000 | 52,000 ceiling | 24,614 synthesised (7,113 flip-flops), 31,015 routed | halo_r27_place, halo_r27_swap |
 | Top cells, plan 20,000 | 40,000 | 44,060 synthesised (16,657 flip-flops), 65,814 instances after the tree, 67,329 after the global route's repair, 66,828 finished, open | top_place_regions, top_cts_slewlimit, top_grt_allow, top_r3c_noeco |
 | Partition placed WNS | about -50 ps | +26.2 ps | halo_r27_place |
