@@ -193,5 +193,6 @@ early_r34                    both     early        -        -         -         
 top_r4_trial                 hxu_top  clock tree   +17.8    0.0       +9.7       -        -     67.2% util   Commit under a core reset and shift-mode constraints
 halo_r34_cts                 hxu_halo clock tree   -2.7     -2.7      -2.3       -        -     50.7% util   Commit under a core reset and shift-mode constraints
 halo_r34_grt                 hxu_halo global route +4.7     0.0       -5.2       0        -     50.9% util   Commit under a core reset and shift-mode constraints
+halo_r34_route               hxu_halo detail route -        -         -          -        2     50.9% util   Commit under a core reset and shift-mode constraints
 token_bench                  hxu_top  bench        -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -118,9 +118,11 @@ for the partition, and it was not judged in shift mode.
 The partition was rebuilt from the committed flow and RTL (run halo_r34),
 and its clock tree and global route repeat halo_r32's figures exactly
 (setup -2.7 ps and +4.7 ps at SS, hold -2.3 ps and -5.2 ps at FF, 0
-overflow). Its route stage had brought the violations to 7 at the
-seventeenth iteration after 9,300 s, where halo_r32's took 6,500 s in all,
-and it has not reached the ECO stage, GDS or sign-off.
+overflow). Its route stage ended with 2 violations, as halo_r32's did, but
+took 11,050 s where halo_r32's took 6,500 s at the same nine threads. The
+ECO stage's edit added 78 cells and resized 4, as halo_r32's did, with 175
+nets to route. Its whole reroute had not finished its second iteration
+after 35 minutes, and the rebuild has not reached GDS or sign-off.
 
 The specification (section 6.7) bounds a tile token owed to a partner to
 32 cycles from its release to the NoC while the NoC takes every beat. The

@@ -220,6 +220,6 @@ See `signoff/pending` for every sign-off miss with its figure. Beside it:
   and the top's scan flush have not been run on it or under the new
   shift-mode SDC.
 - The partition has not been signed off under the new shift-mode SDC. Its
-  rebuild from the committed flow and RTL (halo_r34) had reproduced
-  halo_r32's clock tree and global route figures when it was recorded, and
-  has not reached GDS.
+  rebuild from the committed flow and RTL (halo_r34) reproduces halo_r32's
+  clock tree, global route and detailed route figures, and has not reached
+  GDS.
