@@ -22,10 +22,10 @@ now holds the scan flip-flops' SE pins instead of `scan_en` and
 `test_mode`, so that the registers behind clock gates are timed in shift
 mode too. The figures below were read under the earlier shift-mode SDC.
 
-Both levels reach GDS from the make
-chain. The partition is signed off: its whole `signoff run` on halo_r33
-(halo_signoff_r33, recorded in `runs/signoff.csv`) reads SIGNOFF PASS, with
-setup +8.8 ps at SS and hold +0.8 ps at FF. The flow's mend stage gave
+Both levels reach GDS from the make chain. The partition was signed off under the earlier shift-mode SDC: its
+whole `signoff run` on halo_r33 (halo_signoff_r33, recorded in
+`runs/signoff.csv`) reads SIGNOFF PASS, with setup +8.8 ps at SS and hold
++0.8 ps at FF. It has not been judged under the new one. The flow's mend stage gave
 two drivers stronger cells in free sites of their rows and routed their
 nets again, which took the last slew miss (344.2 ps at SS) to 211.2 ps.
 
