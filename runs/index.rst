@@ -186,6 +186,7 @@ top_r3f_route                hxu_top  ECO route    -43.0    -233.4    -5.9      
 top_r3f                      hxu_top  swap, finish +15.2    0.0       +2.0       -        0     67.5% util   Top r3f: ECO round on the sign-off misses of top_r3e
 reset_commit_head            hxu_top  bench        -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
 reset_commit_bench           hxu_top  bench        -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
+commit_order                 hxu_top  bench        -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
 function_r34                 hxu_top  function     -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
 shift_gate_head              hxu_halo placed gate  -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
 shift_gate_halo              hxu_halo placed gate  -        -         -          -        -     -            Commit under a core reset and shift-mode constraints

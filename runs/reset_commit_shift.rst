@@ -63,8 +63,14 @@ falls, so the load after such a reset comes after the fall. The
 specification (section 3.3) and the interface (section 6.2) state this, and
 the bench's run checks it. ``make commit-order`` runs the same test with
 ``+strict_order``, which also fails a load after the fall, and it fails at
-offsets 7 and 8. That run stays out of CI and sign-off, whose bench must
-pass, and is listed in the README.
+offsets 7 and 8 (run commit_order)::
+
+    ERROR cycle 2806 reset_commit: offset 7: cfg_pending fell 41 cycles before the load after the reset
+    ERROR cycle 3164 reset_commit: offset 8: cfg_pending fell 50 cycles before the load after the reset
+    BENCH FAIL
+
+That run stays out of CI and sign-off, whose bench must pass, and is
+listed in ``signoff/pending`` and the README.
 
 Sign-off takes at most twelve bench runs, so ``reset_commit`` runs after
 ``reset_core`` in the run ``test=reset_core``. The top's function checks

@@ -105,6 +105,13 @@ from commit 7829cbd. The partition's halo_r33 (mend stage, finish, GDS and
 views), halo_signoff_r33 and physical_halo_r33 come from commit ac47f4a,
 port_buffers_r3e from commit 446319b, and the top's top_r3f (ECO edit,
 global route, detailed route, swap and finish) from commit b771252.
+On the RTL of commit 43d2261: reset_commit_head ran that commit's bench on
+the earlier RTL, and reset_commit_bench, function_r34 and commit_order come
+from commit 43d2261 itself; shift_gate_head read the shift-mode SDC of
+commit f415e6b, and shift_gate_halo and early_r34 that of commit d2fb6d4;
+token_bench comes from commit c494726. The partition rebuild halo_r34 runs
+the flow and RTL of commit f415e6b, and the trial top top_r4_trial the RTL
+of commit 43d2261 with the flow of commit f415e6b.
 The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
@@ -206,7 +213,7 @@ report, a review finding or a failing test, named in its commit.
 
 ## Open items
 
-See `signoff/pending` for every sign-off miss with its figure. Beside it:
+See `signoff/pending` for every miss with its figure. Beside it:
 
 - `make commit-order` runs `reset_commit` with `+strict_order` and fails.
   A core reset that begins in the last two fabric cycles before
@@ -215,7 +222,8 @@ See `signoff/pending` for every sign-off miss with its figure. Beside it:
   `cfg_pending` has read 0 (offsets 7 and 8, loads 41 and 50 core cycles
   after the fall). No synchronous design can see an asynchronous reset in
   the cycle in which it begins. The documents state this behaviour, and
-  the bench's own run of `reset_commit` checks it.
+  the bench's own run of `reset_commit` checks it. The row `commit_order`
+  of `signoff/pending` holds it.
 - The top of this RTL has not been laid out or signed off, and flat timing
   and the top's scan flush have not been run on it or under the new
   shift-mode SDC.
