@@ -171,7 +171,22 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clo
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
 # Status reaches the fabric side only through the hxu_sts_cdc handshake
-# and hxu_sync, with the same one-period bound for the same reason.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# and hxu_sync, with the same one-period bound for the same reason. The
+# bound starts at the clk_core registers: the inputs timed on clk_core that
+# reach the fabric side take the bound below.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_fab]
 # Hold is meaningless between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+
+# The test controls and the core reset reach the clk_fab side too: scan_en
+# and test_mode the test enable of the configuration shadow's clock gate,
+# rst_core_n the first stage of the commit handshake's synchroniser. The
+# tester sets all three before a shift burst and holds them through it, so
+# a change has a whole shift period to settle before the next edge of
+# either clock. The registers' one-core-period bound would hold the scan
+# enable tree, which reaches every clock gate of the top, to 1 ns: on the
+# trial top's clock tree (probe top_shift_probe) it read 2,214 ps at SS
+# from the clk_core input delay to that gate. These paths take a bound of
+# one shift period instead, and no hold check, as every path from clk_core
+# into clk_fab.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode rst_core_n}] -to [get_clocks clk_fab]

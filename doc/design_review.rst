@@ -212,7 +212,11 @@ utilisation check at placement only (48%, before the tree and hold buffers).
 R17 is open until flat timing has checked the balance of the two trees.
 R30 passes the partition's placed-database gate and early sign-off at both
 levels, and flat timing of the top under the new shift-mode SDC has not
-been run.
+been run. With the clock gates timed, the scan enable tree reached the
+configuration shadow's clk_fab clock gate 1,268 ps past the 1 ns crossing
+bound on a trial top's clock tree (probe top_shift_probe), and rst_core_n
+the commit handshake's synchroniser 128 ps past it. The shift-mode SDC gives
+those three ports one shift period into clk_fab instead.
 
 One finding was not changed. The NoC port carries one flit a beat for all
 twelve cluster-edge links, and the cluster edge drains much more slowly than

@@ -157,7 +157,11 @@ the core ports, with 400 ps outside and a minimum input delay of 0 ns against
 ``clk_core`` (``scan_in[5]`` and ``scan_out[5]`` against ``clk_fab``, with
 1.0 ns). ``scan_en`` and ``test_mode`` reach the test enables of the clock
 gates in both clock domains, so they must be held steady through the whole
-shift and change only between shift and capture.
+shift and change only between shift and capture. Into the ``clk_fab``
+domain they, and ``rst_core_n``, are bounded by one shift period (10 ns)
+from their ``clk_core`` input delay, in place of the 1 ns that bounds the
+other crossings, so a change must settle for a whole shift period before
+either clock pulses again.
 
 ======
 6. NoC

@@ -64,17 +64,17 @@ set reports $build/reports
 set routed [read_routed_block $build $reports $platform_dir/rcx_patterns.rules]
 set route_violations [dict get $routed violations]
 
-# Where the routed top has no timing, slew or capacitance miss, it is the
-# stage's result, and no route pass runs. The route's own
-# violations alone call for no edit, since the whole route that follows
-# an edit leaves as many (54 in run top_r2_eco_full).
+# Where the routed top has no timing, slew or capacitance miss and no
+# route violation, it is the stage's result, and no route pass runs. The
+# route stage ends after its first iteration, so its violations call for
+# the whole route that follows an edit, even where nothing is repaired.
 unset_case_analysis [get_ports $test_inputs]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 set_case_analysis 0 [get_ports $test_inputs]
 set before [dict get $routed before]
 if {[lindex [dict get $before setup] 0] >= 0 && [lindex [dict get $before hold] 0] >= 0
-    && !$slew_misses && !$capacitance_misses} {
+    && !$slew_misses && !$capacitance_misses && [llength $route_violations] == 0} {
   utl::info FLW 428 "no timing, slew or capacitance miss on the routed top: no edit"
   file delete -force $build/eco.edit.odb $build/eco.state $build/eco.continue
   write_db $build/eco.odb

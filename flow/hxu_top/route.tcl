@@ -10,13 +10,15 @@ read_kit_lefs
 read_lef $halo_views/$halo_master.lef
 read_db $build/grt.odb
 
-# The router stops early, before the "stubborn tiles" passes that in the
-# partition's route (run halo_r30_route) began at its eighth iteration,
-# took up to 12 minutes each and raised its memory from 10 to 26 GB. With
-# this limit the top's router ran iterations 0 to 8, none of them such a
-# pass, and left 53 violations (run top_route_first). What remains is
-# reported and left to later rounds.
-route_in_detail $build/reports 8
+# The ECO stage extracts these wires for its repair, and then routes the
+# whole top again from a fresh global route, so the wires serve that
+# extraction only. The router therefore ends after its first iteration
+# (iteration 0), which lays every net; what it leaves is reported and left
+# to the ECO stage's route. Iterations 0 to 8 took 8,201 s in run
+# top_r3c_route, 27 minutes of it iteration 0, and took the violations
+# from 42,699 to 66. How far the ECO's repair on the wires of iteration 0
+# differs from one on the wires of iteration 8 has not been measured.
+route_in_detail $build/reports 0
 
 write_db $build/route.odb
 stage_runtime route $start
