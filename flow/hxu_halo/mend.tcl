@@ -40,18 +40,37 @@ utl::info FLW 453 "$pins_before pins over [format %.0f $slew_target] ps at SS\
   ($over_before over $slew_limit), [llength $drivers] drivers: [join $drivers { }]"
 
 # ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# The shift-mode SDC holds the scan flip-flops' SE pins and leaves
+# test_mode free, so test_mode switches in a mode and sign-off wants a
+# buffer between it and its logic (port_buffers, run halo_signoff_r34).
+# The functional SDC holds it by case analysis, so the placement's
+# buffer_ports passed it by, and its repair found no reason to buffer its
+# one load; scan_en got buffers from the clock stage's repair of its
+# fanout. Each such test input takes a buffer here, at the legal site
+# nearest its pin.
+set port_buffer_master BUFx2_ASAP7_75t_R
+set held_ports [unbuffered_ports $test_inputs]
+utl::info FLW 460 "[llength $held_ports] test inputs meet logic with no buffer: [join $held_ports { }]"
+
+# ----------------------------------------------------------------------
 # Mend and route
 # ----------------------------------------------------------------------
 
 set violations {}
 set mended {}
 set nets {}
-if {[llength $drivers]} {
+set port_buffers {}
+if {[llength $drivers] || [llength $held_ports]} {
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
   set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
   global_route -start_incremental
   unset_case_analysis [get_ports $test_inputs]
   lassign [mend_slow_drivers $drivers $slew_target] mended nets
+  lassign [buffer_held_ports $held_ports $port_buffer_master] port_buffers port_nets
+  set nets [concat $nets $port_nets]
   set_case_analysis 0 [get_ports $test_inputs]
 }
 if {[llength $nets]} {
@@ -99,6 +118,7 @@ set handle [open_before_after $reports/mend.before_after.txt $before $after]
 puts $handle [format "%-20s %10d %10d" pins_over_target $pins_before $pins_after]
 puts $handle [format "%-20s %10d %10d" pins_over_limit $over_before $over_after]
 puts $handle [format "%-20s %10s %10d" drivers_mended - [llength $mended]]
+puts $handle [format "%-20s %10s %10d" ports_buffered - [llength $port_buffers]]
 puts $handle [format "%-20s %10s %10d" nets_rerouted - [llength $nets]]
 puts $handle [format "%-20s %10s %10d" drc_violations - [llength $violations]]
 close $handle

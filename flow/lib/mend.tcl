@@ -196,3 +196,76 @@ proc mend_slow_drivers {drivers slew_target} {
   }
   return [list $mended [dict values $nets]]
 }
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# The given input ports whose net reaches a cell other than a buffer. The
+# functional SDC holds the test inputs by case analysis, and buffer_ports
+# passes such inputs by, while the shift-mode SDC leaves them free, so
+# sign-off wants a buffer between each of them and its logic.
+proc unbuffered_ports {ports} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 457 "no port $name"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A buffer of the given master takes every load of each port's net, at
+# the legal site nearest the port's pin; only the new buffers move in the
+# legalisation. The caller has started an incremental global route.
+# Returns the new buffers' names and the nets to route again.
+proc buffer_held_ports {ports master} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set buffers {}
+  set nets {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]]]
+    set buffer mend_port_$name
+    # insert_buffer appends a number to the names that it is given
+    set made [insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $buffer \
+      -net_name ${buffer}_net -location [list $x $y]]
+    if {$made eq "" || $made eq "NULL"} {
+      utl::error FLW 461 "insert_buffer made no buffer for $name"
+    }
+    set inst [sta::sta_to_db_inst $made]
+    set buffer [$inst getName]
+    lappend buffers $buffer
+    lappend nets [$bterm getNet] [[$inst findITerm Y] getNet]
+    utl::info FLW 458 "$name: $master $buffer takes the [llength $loads] loads of its net"
+  }
+  if {[llength $buffers]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getName] in $buffers || [$inst getPlacementStatus] ne "PLACED"} { continue }
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach name $buffers {
+      lassign [[$block findInst $name] getLocation] bx by
+      utl::info FLW 459 "$name at ([format %.3f [expr {double($bx) / $units}]], [format %.3f [expr {double($by) / $units}]])"
+    }
+  }
+  return [list $buffers $nets]
+}
