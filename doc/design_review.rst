@@ -210,9 +210,10 @@ flat timing for R8, and for R13 a bench case that fills the NoC queues of
 two peer clusters, which is not among the runs. R11 passed the
 utilisation check at placement only (48%, before the tree and hold buffers).
 R17 is open until flat timing has checked the balance of the two trees.
-R30 passes the partition's placed-database gate and early sign-off at both
-levels, and flat timing of the top under the new shift-mode SDC has not
-been run. With the clock gates timed, the scan enable tree reached the
+R30 passes the partition's placed-database gate, early sign-off at both
+levels and the partition's whole sign-off (run halo_signoff_r35), and the
+top has not been laid out or judged, nor flat timing run, under the new
+shift-mode SDC. With the clock gates timed, the scan enable tree reached the
 configuration shadow's clk_fab clock gate 1,268 ps past the 1 ns crossing
 bound on a trial top's clock tree (probe top_shift_probe), and rst_core_n
 the commit handshake's synchroniser 128 ps past it. The shift-mode SDC gives

@@ -196,4 +196,17 @@ halo_r34_cts                 hxu_halo clock tree   -2.7     -2.7      -2.3      
 halo_r34_grt                 hxu_halo global route +4.7     0.0       -5.2       0        -     50.9% util   Commit under a core reset and shift-mode constraints
 halo_r34_route               hxu_halo detail route -        -         -          -        2     50.9% util   Commit under a core reset and shift-mode constraints
 token_bench                  hxu_top  bench        -        -         -          -        -     -            Commit under a core reset and shift-mode constraints
+halo_r34_eco                 hxu_halo ECO          -58.4    -74.2     -3.5       -        0     -            Partition r35: sign-off under the shift-mode SDC, and top r5
+halo_r34                     hxu_halo mend, GDS    +12.2    0.0       -4.5       -        0     50.9% util   Partition r35: sign-off under the shift-mode SDC, and top r5
+scan_flush_halo_r34          hxu_halo scan flush   -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
+physical_halo_r34            hxu_halo checks       -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
+halo_signoff_r34             hxu_halo sign-off     +8.8     0.0       +0.8       -        0     4,706        Partition r35: sign-off under the shift-mode SDC, and top r5
+top_shift_probe              hxu_top  probe        -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
+early_r35                    hxu_top  early        -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
+top_r4                       hxu_top  clock tree   +17.8    0.0       +9.5       -        -     67.2% util   Partition r35: sign-off under the shift-mode SDC, and top r5
+halo_r35                     hxu_halo mend, GDS    +12.2    0.0       -4.5       -        0     50.9% util   Partition r35: sign-off under the shift-mode SDC, and top r5
+halo_signoff_r35             hxu_halo sign-off     +8.3     0.0       +0.35      -        0     4,707        Partition r35: sign-off under the shift-mode SDC, and top r5
+scan_flush_halo_r35          hxu_halo scan flush   -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
+physical_halo_r35            hxu_halo checks       -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
+top_r5_cts                   hxu_top  clock tree   +20.3    0.0       +9.5       -        -     67.2% util   Partition r35: sign-off under the shift-mode SDC, and top r5
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -10,7 +10,7 @@ top (`hxu_top`) holds the eight partitions, the trunk stations, the
 aggregator that carries the twelve cluster-edge links to one 256-bit NoC port
 with end-to-end credits, and the AHB-Lite register block.
 
-![Finished partition hxu_halo (run halo_r33): macro row across the middle, M2 to M5](doc/images/hxu_halo_r33.png)
+![Finished partition hxu_halo (run halo_r35): macro row across the middle, M2 to M5](doc/images/hxu_halo_r35.png)
 
 The design is **not signed off**. The RTL of this commit mends the
 configuration commit under a core reset (record "Commit under a core reset
@@ -20,14 +20,27 @@ every top layout named below was built from the RTL before it, so the top
 has to be laid out and signed off again. The shift-mode SDC of both levels
 now holds the scan flip-flops' SE pins instead of `scan_en` and
 `test_mode`, so that the registers behind clock gates are timed in shift
-mode too. The figures below were read under the earlier shift-mode SDC.
+mode too. The top figures below were read under the earlier shift-mode SDC.
 
-Both levels reach GDS from the make chain. The partition was signed off under the earlier shift-mode SDC: its
-whole `signoff run` on halo_r33 (halo_signoff_r33, recorded in
-`runs/signoff.csv`) reads SIGNOFF PASS, with setup +8.8 ps at SS and hold
-+0.8 ps at FF. It has not been judged under the new one. The flow's mend stage gave
-two drivers stronger cells in free sites of their rows and routed their
-nets again, which took the last slew miss (344.2 ps at SS) to 211.2 ps.
+Both levels reach GDS from the make chain. The partition is signed off
+under the new shift-mode SDC (record "Partition r35: sign-off under the
+shift-mode SDC, and top r5"): its whole `signoff run` on halo_r35
+(halo_signoff_r35, recorded in `runs/signoff.csv`) reads SIGNOFF PASS,
+with setup +8.3 ps at SS and hold +0.35 ps at FF in both modes. Its first
+run under the new SDC (halo_signoff_r34) failed one item: `test_mode`, now
+free in shift mode, met logic with no port buffer. The flow's mend stage
+now buffers such test inputs, besides giving two drivers stronger cells in
+free sites of their rows, which took the last slew miss (344.2 ps at SS)
+to 211.2 ps. The earlier PASS, halo_signoff_r33, was read under the
+earlier shift-mode SDC.
+
+The top's shift-mode SDC now bounds `scan_en`, `test_mode` and
+`rst_core_n` into the clk_fab domain by one shift period instead of 1 ns,
+which the scan enable tree missed by 1,268 ps on a trial top (probe
+top_shift_probe). The top of the new RTL (top_r5, on halo_r35's views)
+has reached its clock tree (setup +20.3 ps at SS, hold +9.5 ps at FF); its
+route, ECO, finish and sign-off have not run. The top route stage now ends
+after its first iteration, since the ECO stage routes the whole top again.
 
 The top (top_r3, on the partition's routed views) has been taken through
 the flow's own chain: route, ECO with its whole reroute, swap, finish and
@@ -111,7 +124,13 @@ from commit 43d2261 itself; shift_gate_head read the shift-mode SDC of
 commit f415e6b, and shift_gate_halo and early_r34 that of commit d2fb6d4;
 token_bench comes from commit c494726. The partition rebuild halo_r34 runs
 the flow and RTL of commit f415e6b, and the trial top top_r4_trial the RTL
-of commit 43d2261 with the flow of commit f415e6b.
+of commit 43d2261 with the flow of commit f415e6b. halo_r34's ECO, swap,
+mend, finish and views ran on commit 499af9b; top_shift_probe and early_r35
+on the working tree that became commit d913ded (its shift-mode SDC, before
+a comment was reworded); halo_signoff_r34, scan_flush_halo_r34,
+physical_halo_r34 and top_r4 on commit d913ded. halo_r35 (mend stage, finish, GDS and views),
+halo_signoff_r35, scan_flush_halo_r35, physical_halo_r35 and top_r5 come
+from commit f6eb1c8.
 The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
@@ -128,8 +147,10 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition after clock tree | met | setup -2.7 ps, hold -2.3 ps at FF | halo_r27_cts |
 | Partition after global route | met, no overflow | setup +4.8 ps, hold -5.2 ps at FF, 0 overflow | halo_r27_grt |
 | Partition detailed route | no violation | 2 after routing (4,240 s), 0 after the ECO stage's whole reroute (4,137 s) | halo_r31_route, halo_r31_eco |
-| Partition routed timing | met | setup +12.2 ps SS, TNS 0, hold -4.5 ps FF (flow's extraction, after the mend stage); +12.1 ps and -3.5 ps after the swap stage | halo_r33, halo_swap_margin |
-| Partition sign-off, whole run | SIGNOFF PASS | PASS on halo_r33: 27 checks pass; setup +8.8 ps SS, hold +0.8 ps FF, 75.98 mW | halo_signoff_r33 |
+| Partition routed timing | met | setup +12.2 ps SS, TNS 0, hold -4.5 ps FF (flow's extraction, after the mend stage); +12.1 ps and -3.5 ps after the swap stage | halo_r35, halo_r34, halo_r33, halo_swap_margin |
+| Partition sign-off, whole run | SIGNOFF PASS | PASS on halo_r35 under the new shift-mode SDC: 27 checks pass; setup +8.3 ps SS, hold +0.35 ps FF (both modes), 75.98 mW | halo_signoff_r35 |
+| Partition sign-off, first run under the new shift-mode SDC | SIGNOFF PASS | FAIL on halo_r34 (the layout of halo_r33): 26 checks pass, electrical fails on one port (`test_mode` meets logic with no buffer); setup +8.8 ps SS, hold +0.8 ps FF | halo_signoff_r34 |
+| Partition sign-off, earlier shift-mode SDC | SIGNOFF PASS | PASS on halo_r33: 27 checks pass; setup +8.8 ps SS, hold +0.8 ps FF, 75.98 mW | halo_signoff_r33 |
 | Partition sign-off, first whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
 | Partition sign-off, rebuild halo_r32 | SIGNOFF PASS | OPEN: the same 26 checks pass and electrical is open (same 2 pins); setup +8.6 ps SS, hold +1.5 ps FF, 75.98 mW | halo_signoff_r32_swapfix |
 | Partition sign-off, rebuild halo_r31 | SIGNOFF PASS | OPEN: 26 checks pass, slack (setup +8.6 ps SS, hold +1.5 ps FF), routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins of one net over 320 ps at SS, worst 344.2 ps); 75.98 mW | halo_signoff_r31_margin |
@@ -144,11 +165,11 @@ view is typical only, so every figure that rests on it is an estimate.
 | Plain channels, top | at most 12 um | 11.97 um | top_place_regions, `make check-physical-top` |
 | Partition utilisation | 52% | 50.9% routed | halo_r27_route |
 | SLVT share | at most 28% | partition 6.6% finished, top 19.9% finished (top_r2), 23.8% (top_r3c_noeco), 21.5% (top_r3d and top_r3e) | halo_noeco, physical_top_r2, physical_top_r3c, physical_top_r3d and physical_top_r3e, `make check-physical-halo`, `check-physical-top` |
-| Partition port registers | within 50 ps of the mean arrival | 228.5 to 264.9 ps at SS (20.6 ps from the mean), 20.6 ps at FF on halo_r33; 227.5 to 264.0 ps on halo_r32; earlier readings (155.9 to 176.0 ps) left the wires out | physical_halo_r33, physical_halo_r32, `make check-physical-halo` |
-| Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist; top 6 chains, 73,561 flops with the partitions, pass on the finished netlists of both levels; top_r3d: 6 chains, 73,561 flops, pass (1,342 s); top_r3e: pass (1,600 s) | scan_flush_route, scan_flush_r2, scan_flush_r3c, scan_flush_r3d, scan_flush_r3e |
+| Partition port registers | within 50 ps of the mean arrival | 228.5 to 264.9 ps at SS (20.6 ps from the mean), 20.6 ps at FF on halo_r35 and halo_r33; 227.5 to 264.0 ps on halo_r32; earlier readings (155.9 to 176.0 ps) left the wires out | physical_halo_r33, physical_halo_r32, `make check-physical-halo` |
+| Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist (halo_r35: scan_flush_halo_r35); top 6 chains, 73,561 flops with the partitions, pass on the finished netlists of both levels; top_r3d: 6 chains, 73,561 flops, pass (1,342 s); top_r3e: pass (1,600 s) | scan_flush_route, scan_flush_r2, scan_flush_r3c, scan_flush_r3d, scan_flush_r3e |
 | Port buffers behind partition pins | every top port that reaches a partition meets only buffers at both levels | 2,424 ports, pass (finished top of top_r3e with the partition of halo_r33) | port_buffers_r3e, `make check-port-buffers` |
 | Commit under a core reset | no commit lost | a reset at every fabric cycle from the commit to the fall of `cfg_pending` (offsets 0 to 8): the load follows every reset, before the fall at offsets 0 to 6 and after it at 7 and 8; on the earlier RTL the commit was lost at offsets 1 to 8 | reset_commit_bench, `make commit-order` |
-| Shift-mode constraints | every scan flop clocked, no unconstrained endpoint | the partition's placed-database gate passes with its unconstrained-endpoint item (4,032 endpoints under the earlier shift-mode SDC); early sign-off passes at both levels | shift_gate_halo, early_r34 |
+| Shift-mode constraints | every scan flop clocked, no unconstrained endpoint | the partition's placed-database gate passes with its unconstrained-endpoint item (4,032 endpoints under the earlier shift-mode SDC); early sign-off passes at both levels; the partition's whole sign-off passes in shift mode (setup +8,694 ps SS, hold +0.35 ps FF); at the top, scan_en reached a clk_fab clock gate 1,268 ps past the 1 ns bound on a trial clock tree, and passes with one shift period (top_shift_probe); the top is not yet judged after routing | shift_gate_halo, early_r34, early_r35, halo_signoff_r35, top_shift_probe |
 | Four-state reset | no control output unknown | pass at both levels (23 and 462 signals) | `make four-state` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` in CI |
 | Mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` in CI |
@@ -224,10 +245,11 @@ See `signoff/pending` for every miss with its figure. Beside it:
   the cycle in which it begins. The documents state this behaviour, and
   the bench's own run of `reset_commit` checks it. The row `commit_order`
   of `signoff/pending` holds it.
-- The top of this RTL has not been laid out or signed off, and flat timing
-  and the top's scan flush have not been run on it or under the new
-  shift-mode SDC.
-- The partition has not been signed off under the new shift-mode SDC. Its
-  rebuild from the committed flow and RTL (halo_r34) reproduces halo_r32's
-  clock tree, global route and detailed route figures, and has not reached
-  GDS.
+- The top of this RTL has not been routed or signed off (top_r5 has
+  reached its clock tree), and flat timing, the top's scan flush, its
+  physical check and the port-buffer check have not been run on it or
+  under the new shift-mode SDC. `signoff/pending` still gives the misses
+  of top_signoff_r3e.
+- The partition's hold slack is +0.35 ps at FF in its sign-off
+  (halo_signoff_r35), on the `rst_core_n` input, and flat timing has not
+  been run on it.
