@@ -189,11 +189,11 @@ R28  High     Global routing of the top overflowed   The spine grows to 36.45 um
 R29  High     A core reset that began after the core The fabric side sees rst_core_n        +test=reset_core         Passed
               side had loaded a commit, while        through its own synchroniser and asks  (reset_commit)
               cfg_pending still read 1, cleared the  for the load again. A reset that it
-              loaded configuration and the           sees only after cfg_pending has fallen
-              acknowledge. The fabric side took that keeps the loaded configuration, which
-              as a finished handshake, no cfg_load   is loaded again after the reset (3.3).
-              followed the reset, and every tap beat
-              of the layer was dropped.
+              loaded configuration and the           sees within three fabric cycles after
+              acknowledge. The fabric side took that cfg_pending has fallen sets it again
+              as a finished handshake, no cfg_load   and asks for the same shadow again, so
+              followed the reset, and every tap beat that STATUS [0] tells whether a load
+              of the layer was dropped.              follows the reset (3.3).
 R30  Medium   The shift-mode SDC held scan_en and    The case is set on the SE pins of the  Placed-database gate,    Part run
               test_mode at 1 on the ports, so every  scan flip-flops, and the clock gates'  early sign-off, flat
               clock gate's test enable was constant. test enables are timed from the ports. timing

@@ -246,7 +246,11 @@ Address   Register   Bits       Access  Field        Meaning
 0x00      ID         [31:0]     RO      id           Reads 0x4858_0001
 0x04      CTRL       [0]        WO      commit       Write 1 to commit the configuration. Reads 0
 0x08      STATUS     [0]        RO      cfg_pending  1 from a commit until the core side has
-                                                     loaded it and dropped its acknowledge
+                                                     loaded it and dropped its acknowledge,
+                                                     and set again by a core reset that the
+                                                     fabric side sees within three fabric
+                                                     cycles after it fell, until the load after
+                                                     that reset (section 6.2)
 0x08      STATUS     [1]        RO      all_idle     1 when bits [2] and [15:8] are all 1
 0x08      STATUS     [2]        RO      aggr_idle    Aggregator idle (the specification, section
                                                      7)
@@ -467,9 +471,10 @@ whose address phase falls in it is captured.
 
 During a core reset the fabric clock, ``rst_fab_n`` and the AHB-Lite port go
 on as usual. The reset clears the loaded configuration but not the registers,
-so the configuration is loaded again by a write of COMMIT, unless a commit
-was pending when the reset began (STATUS [0] below). The top's ports behave
-as below during and after the reset.
+so the configuration is loaded again by a write of COMMIT, unless STATUS [0]
+reads 1 from the fourth rising edge of ``clk_fab`` after ``rst_core_n``
+falls (STATUS [0] below). The top's ports behave as below during and after
+the reset.
 
 ====================== ============================== ==========================================
 Port                   During the reset               After the reset
@@ -492,14 +497,16 @@ Data outputs           Not defined                    Defined with their valid
 Core and NoC inputs    Ignored                        Taken
 AHB-Lite ports         Unaffected, and a commit may   Unaffected
                        be made
-STATUS [0]             Unchanged                      A pending commit is loaded once the
-                                                      partitions and the aggregator are idle,
-                                                      and cfg_pending then falls. After a
-                                                      reset that began in the last fabric
-                                                      cycles before cfg_pending fell, and so
-                                                      was seen only after the fall, the kept
-                                                      configuration is loaded again (the
-                                                      specification, section 3.3)
+STATUS [0]             From the fourth rising edge of 1: the configuration of the last commit
+                       clk_fab after rst_core_n       is loaded once the partitions and the
+                       falls, 1 if a load follows the aggregator are idle, and cfg_pending
+                       reset, else 0. It reads 1 if a then falls. 0: nothing is loaded until
+                       commit was pending or fell at  the next commit, which is loaded once
+                       most three fabric cycles       (the specification, section 3.3). A
+                       before the fabric side saw the reset that begins in the synchroniser's
+                       reset                          last cycles before cfg_pending falls
+                                                      is seen only after the fall, and
+                                                      cfg_pending then reads 1 again
 STATUS [23:1]          Not defined                    Correct within 12 fabric cycles after the
                                                       reset
 ====================== ============================== ==========================================

@@ -120,11 +120,15 @@ reset began completes after it, once the partitions and the aggregator are
 idle, and ``cfg_pending`` falls after that load. The fabric side sees
 ``rst_core_n`` through a synchroniser of its own, up to three fabric cycles
 late, so a reset that begins in the last fabric cycles before ``cfg_pending``
-falls is seen only after the fall. The loaded configuration is then kept
-through the reset and loaded again (``cfg_load``) once the partitions and the
-aggregator are idle. Every reset that the fabric side sees within three
-fabric cycles after ``cfg_pending`` has fallen is taken in the same way,
-whenever it began.
+falls is seen only after the fall. A reset that the fabric side sees within
+three fabric cycles after ``cfg_pending`` has fallen, whenever it began,
+sets ``cfg_pending`` again: the configuration of the last commit is loaded
+again (``cfg_load``) once the partitions and the aggregator are idle, and
+``cfg_pending`` falls after that load. A reset seen later leaves
+``cfg_pending`` at 0, and nothing is loaded until the next commit, which is
+loaded once. From the fourth rising edge of ``clk_fab`` after ``rst_core_n``
+falls, ``cfg_pending`` (STATUS [0]) thus tells whether a load follows the
+reset: 1 if one does, 0 if none does.
 
 Because the cluster-edge peers share the chip's core reset, a core reset is
 taken in all clusters in the same window. A NoC beat that was waiting at

@@ -97,25 +97,3 @@ check-port-buffers-cases:
 	  echo "$$verdict  $$top with $$halo: $$result, expected $$expected"; \
 	done; \
 	exit $$status
-
-# ----------------------------------------------------------------------
-# Commit order under a core reset
-# ----------------------------------------------------------------------
-
-# The bench's reset_commit test with +strict_order, which also fails a load
-# that comes after cfg_pending has fallen. A reset that begins in the last
-# fabric cycles before the fall is seen by the fabric side's synchroniser
-# only after it, so this run fails at those offsets. It is a listed miss,
-# and stays out of CI and sign-off, whose bench must pass.
-.PHONY: commit-order
-BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-
-commit-order:
-	@mkdir -p $(CHECKS)/commit_order
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --Mdir $(CHECKS)/commit_order/obj --top-module hxu_tb -o bench \
-	  -Irtl -Itb -Imodel rtl/macros/fakeregfile_128x64.sv $(BENCH_FILES) > $(CHECKS)/commit_order/build.log 2>&1 \
-	  || { tail -20 $(CHECKS)/commit_order/build.log; exit 1; }
-	$(CHECKS)/commit_order/obj/bench +test=reset_commit +strict_order +period_ns=1.0 > $(CHECKS)/commit_order/run.log 2>&1; \
-	grep "reset_commit\|BENCH" $(CHECKS)/commit_order/run.log; \
-	grep -q "^BENCH PASS" $(CHECKS)/commit_order/run.log

@@ -52,7 +52,6 @@ module hxu_cfg_cdc
   logic                 pending;
   logic                 fresh;
   logic [1:0]           settle;
-  logic                 hold;
   logic                 keep;
   logic                 acknowledge_fab;
   logic                 shadow_clk;
@@ -69,34 +68,31 @@ module hxu_cfg_cdc
   // again (fresh). A reset seen while the commit is pending requests the
   // load again.
   //
-  // The core reset reaches the loaded configuration about as soon as the
-  // synchroniser shows it here, so a reset that begins in the last fabric
-  // cycles before pending falls is seen only afterwards. For SETTLE cycles
-  // after the fall, a reset that is seen holds the loaded configuration
-  // through it instead, and the core side loads it again afterwards.
+  // The synchroniser shows a core reset up to three fabric cycles late, so
+  // a reset that begins in the last fabric cycles before pending falls is
+  // seen only afterwards. A reset seen in the SETTLE cycles after the fall
+  // sets pending again and requests the load of the same shadow, so that
+  // pending (STATUS [0]) reads 1 until that load has been made and the
+  // handshake has returned to idle.
   always_ff @(posedge clk_fab) begin
     if (!rst_fab_n) begin
       request <= 1'b0;
       pending <= 1'b0;
       fresh   <= 1'b0;
       settle  <= '0;
-      hold    <= 1'b0;
     end else if (commit) begin
       request <= 1'b1;
       pending <= 1'b1;
       fresh   <= 1'b1;
       settle  <= '0;
     end else if (!core_running) begin
-      if (pending) begin
+      if (pending || settle != '0) begin
         request <= 1'b1;
+        pending <= 1'b1;
         fresh   <= 1'b0;
-      end
-      if (settle != '0) begin
-        hold <= 1'b1;
       end
       settle <= '0;
     end else begin
-      hold <= 1'b0;
       if (settle != '0) begin
         settle <= settle - 2'd1;
       end
@@ -119,7 +115,7 @@ module hxu_cfg_cdc
     if (!rst_fab_n) begin
       keep <= 1'b0;
     end else begin
-      keep <= (pending && !request) || settle != '0 || hold;
+      keep <= (pending && !request) || settle != '0;
     end
   end
 

@@ -18,7 +18,7 @@ module hxu_tb
   localparam int     COMMIT_READS  = 96;
   localparam int     LOAD_WAIT     = 400;
   localparam int     LAYER_WAIT    = 1500;
-  localparam int     SYNC_WINDOW   = 3;
+  localparam int     FALL_AFTER    = 4;
   localparam int     HALO_BOUND    = 135;
   localparam int     NOC_BOUND     = 4;
   localparam realtime FAB_HALF     = 1.0ns;
@@ -1130,16 +1130,16 @@ module hxu_tb
   // edge at which the commit takes effect, and read i returns cfg_pending as
   // it stands after edge i + 1. With an offset of 0 or more, rst_core_n falls
   // half a fabric cycle before edge offset, so that at the offset of the
-  // fall the reset still begins while the commit is pending.
-  task automatic commit_with_reset(input int index, input int offset, input int length, output int fall,
-                                   output longint fall_cycle, output longint load_cycle,
-                                   output logic [LINKS-1:0] missing);
+  // fall the reset still begins while the commit is pending. load_cycle is
+  // the core cycle by which every live link has sent a layer-ready message
+  // after the reset (after the commit with no reset), or -1.
+  task automatic commit_with_reset(input int index, input int offset, input int length,
+                                   output logic [COMMIT_READS-1:0] reads, output longint read_cycle [COMMIT_READS],
+                                   output longint load_cycle, output logic [LINKS-1:0] missing);
     transfer_t transfers[$];
     response_t responses[$];
-    longint    read_cycle [COMMIT_READS];
     int        ready_base [LINKS];
     bit        released;
-    bit        raised;
     longint    start;
     transfers.push_back(write_of(REG_CTRL, 32'h1));
     for (int i = 0; i < COMMIT_READS; i++)
@@ -1195,21 +1195,31 @@ module hxu_tb
       end
     join
 
+    if (responses[0].error)
+      fail("reset_commit", "the commit got ERROR");
+    for (int i = 0; i < COMMIT_READS; i++)
+      reads[i] = responses[i + 1].data[0];
+  endtask
+
+  // The first read at or after read first that returns cfg_pending 0, or -1.
+  // A read of 1 after it fails.
+  function automatic int pending_fall(logic [COMMIT_READS-1:0] reads, int first, string name);
+    int fall;
+    bit raised;
     fall = -1;
-    fall_cycle = -1;
     raised = 1'b0;
-    for (int i = 0; i < COMMIT_READS; i++) begin
-      if (fall < 0 && !responses[i + 1].data[0]) begin
-        fall = i + 1;
-        fall_cycle = read_cycle[i];
-      end else if (fall >= 0 && responses[i + 1].data[0] && !raised) begin
+    for (int i = first; i < COMMIT_READS; i++) begin
+      if (fall < 0 && !reads[i]) begin
+        fall = i;
+      end else if (fall >= 0 && reads[i] && !raised) begin
         raised = 1'b1;
-        fail("reset_commit", $sformatf("cfg_pending read 1 at fabric cycle %0d after it fell at %0d", i + 1, fall));
+        fail("reset_commit", $sformatf("%s: cfg_pending read 1 at read %0d after it fell at read %0d", name, i, fall));
       end
     end
     if (fall < 0)
-      fail("reset_commit", $sformatf("cfg_pending still set after %0d reads of STATUS", COMMIT_READS));
-  endtask
+      fail("reset_commit", $sformatf("%s: cfg_pending still set after %0d reads of STATUS", name, COMMIT_READS));
+    return fall;
+  endfunction
 
   // The taps start only after the wait for the layer-ready messages, so that
   // beats are dropped only when the load has been lost
@@ -1231,23 +1241,31 @@ module hxu_tb
     check_status(STATUS_IDLE);
   endtask
 
-  // A core reset at every fabric cycle of a commit to an idle cluster, all
-  // twelve cluster-edge links live. The fabric side sees a reset that begins
-  // in the last SYNC_WINDOW fabric cycles before cfg_pending falls only after
-  // the fall, and the kept configuration is then loaded after it. With
-  // +strict_order that late load fails as well.
+  // A commit to an idle cluster, all twelve cluster-edge links live, with a
+  // core reset that begins at each fabric cycle from the commit to
+  // FALL_AFTER cycles after cfg_pending falls with no reset. From the fourth
+  // fabric edge after rst_core_n falls (read offset + 2), STATUS [0] tells
+  // whether a load follows the reset. If it reads 1, the layer-ready
+  // messages follow on every live link and cfg_pending falls after them. If
+  // it reads 0, no layer-ready message leaves until a new commit, which then
+  // loads once (the NoC model fails a second layer-ready message). The taps
+  // of the layer are then taken with no tag error.
   task automatic test_reset_commit();
-    bit               strict;
-    int               index;
-    int               last;
-    int               fall;
-    int               length;
-    int               failed;
-    longint           fall_cycle;
-    longint           load_cycle;
-    logic [LINKS-1:0] missing;
-    string            name;
-    strict = $test$plusargs("strict_order");
+    int                      index;
+    int                      last;
+    int                      fall;
+    int                      first;
+    int                      length;
+    int                      failed;
+    int                      loads;
+    int                      kept;
+    logic [COMMIT_READS-1:0] reads;
+    longint                  read_cycle [COMMIT_READS];
+    longint                  load_cycle;
+    logic [LINKS-1:0]        missing;
+    logic [LINKS-1:0]        live;
+    string                   name;
+    string                   outcome;
     use_clusters(0);
     watchdog = 40000;
     power_on();
@@ -1256,39 +1274,60 @@ module hxu_tb
     index = new_layer(3, 3, 1, 1, 1);
     add_tensor(index, -2, 3, -4, 7);
     program_layer(index);
-    commit_with_reset(index, -1, 0, last, fall_cycle, load_cycle, missing);
+    for (int link = 0; link < LINKS; link++)
+      live[link] = hxu_ref::link_live(layers[index], link);
+    commit_with_reset(index, -1, 0, reads, read_cycle, load_cycle, missing);
+    last = pending_fall(reads, 0, "reference");
     if (load_cycle < 0)
       fail("reset_commit", $sformatf("reference: no layer-ready message on links %b", missing));
-    else if (load_cycle >= fall_cycle)
+    else if (last >= 0 && load_cycle >= read_cycle[last])
       fail("reset_commit", "reference: cfg_pending fell before the layer-ready messages");
-    $display("reset_commit: reference, cfg_pending fell at fabric cycle %0d, layer-ready messages %0d cycles before",
-             last, fall_cycle - load_cycle);
+    $display("reset_commit: reference, cfg_pending fell at fabric edge %0d, layer-ready messages %0d cycles before",
+             last + 1, last >= 0 ? read_cycle[last] - load_cycle : -1);
     run_committed(index, "reference");
+    if (last < 0)
+      last = 8;
 
-    for (int offset = 0; offset <= last; offset++) begin
+    loads = 0;
+    kept = 0;
+    for (int offset = 0; offset <= last + 1 + FALL_AFTER; offset++) begin
       failed = errors;
       name = $sformatf("offset %0d", offset);
       length = 16 + (offset * 7) % 15;
       index = new_layer(3, 3, 1, 1, 1);
       add_tensor(index, -2, 3, -4, 7);
       program_layer(index);
-      commit_with_reset(index, offset, length, fall, fall_cycle, load_cycle, missing);
+      commit_with_reset(index, offset, length, reads, read_cycle, load_cycle, missing);
+      first = offset + 2;
+      fall = pending_fall(reads, first, name);
 
-      // Load and fall
-      if (load_cycle < 0) begin
-        fail("reset_commit", $sformatf("%s: no layer-ready message on links %b within %0d cycles of the reset",
-                                       name, missing, LOAD_WAIT));
-        $display("reset_commit: %s, reset %0d cycles, cfg_pending fell at fabric cycle %0d, no load seen", name,
-                 length, fall);
-      end else if (load_cycle < fall_cycle) begin
-        $display("reset_commit: %s, reset %0d cycles, cfg_pending fell at fabric cycle %0d, load seen %0d %s", name,
-                 length, fall, fall_cycle - load_cycle, "cycles before the fall");
-      end else begin
-        if (strict || offset < fall - SYNC_WINDOW)
+      if (reads[first]) begin
+        // A load follows the reset, and cfg_pending falls after it
+        loads++;
+        if (load_cycle < 0)
+          fail("reset_commit", $sformatf("%s: STATUS [0] read 1, no layer-ready message on links %b within %0d cycles of the reset",
+                                         name, missing, LOAD_WAIT));
+        else if (fall >= 0 && load_cycle >= read_cycle[fall])
           fail("reset_commit", $sformatf("%s: cfg_pending fell %0d cycles before the load after the reset", name,
-                                         load_cycle - fall_cycle));
-        $display("reset_commit: %s, reset %0d cycles, cfg_pending fell at fabric cycle %0d, load seen %0d %s", name,
-                 length, fall, load_cycle - fall_cycle, "cycles after the fall");
+                                         load_cycle - read_cycle[fall]));
+        outcome = load_cycle < 0 ? "not seen" : "seen";
+        $display("reset_commit: %s, reset %0d cycles, STATUS [0] 1, load %s, cfg_pending fell at fabric edge %0d",
+                 name, length, outcome, fall + 1);
+      end else begin
+        // Nothing is loaded until a new commit, which loads once
+        kept++;
+        if (missing != live)
+          fail("reset_commit", $sformatf("%s: STATUS [0] read 0, layer-ready messages on links %b with no commit",
+                                         name, live & ~missing));
+        outcome = missing == live ? "no layer-ready message" : "layer-ready messages";
+        $display("reset_commit: %s, reset %0d cycles, STATUS [0] 0, %s with no commit", name, length, outcome);
+        pending = 1'b0;
+        commit_with_reset(index, -1, 0, reads, read_cycle, load_cycle, missing);
+        fall = pending_fall(reads, 0, {name, ", new commit"});
+        if (load_cycle < 0)
+          fail("reset_commit", $sformatf("%s: new commit, no layer-ready message on links %b", name, missing));
+        else if (fall >= 0 && load_cycle >= read_cycle[fall])
+          fail("reset_commit", $sformatf("%s: new commit, cfg_pending fell before the layer-ready messages", name));
       end
       run_committed(index, name);
 
@@ -1310,6 +1349,9 @@ module hxu_tb
         check_status(STATUS_IDLE);
       end
     end
+    $display("reset_commit: %0d offsets with a load after the reset, %0d with none", loads, kept);
+    if (loads == 0 || kept == 0)
+      fail("reset_commit", "the offsets did not reach both outcomes");
   endtask
 
   // Every combination of tensor edges on some core's tile

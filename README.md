@@ -12,12 +12,15 @@ with end-to-end credits, and the AHB-Lite register block.
 
 ![Finished partition hxu_halo (run halo_r35): macro row across the middle, M2 to M5](doc/images/hxu_halo_r35.png)
 
-The design is **not signed off**. The RTL of this commit mends the
-configuration commit under a core reset (record "Commit under a core reset
-and shift-mode constraints"): a core reset that begins while `cfg_pending`
-reads 1 no longer loses the commit. That change lies in the top alone, and
-every top layout named below was built from the RTL before it, so the top
-has to be laid out and signed off again. The shift-mode SDC of both levels
+The design is **not signed off**. The RTL of this commit changes the
+configuration commit under a core reset, in the top alone. A core reset
+that begins while `cfg_pending` reads 1 no longer loses the commit (record
+"Commit under a core reset and shift-mode constraints"), and a reset that
+the fabric side sees within three fabric cycles after `cfg_pending` has
+fallen sets it again until the configuration has been loaded once more, so
+that STATUS [0] tells software whether a load follows the reset (record
+"STATUS [0] after a core reset"). Every top layout named below was built
+from an earlier RTL, so the top has to be laid out and signed off again. The shift-mode SDC of both levels
 now holds the scan flip-flops' SE pins instead of `scan_en` and
 `test_mode`, so that the registers behind clock gates are timed in shift
 mode too. The top figures below were read under the earlier shift-mode SDC.
@@ -168,7 +171,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition port registers | within 50 ps of the mean arrival | 228.5 to 264.9 ps at SS (20.6 ps from the mean), 20.6 ps at FF on halo_r35 and halo_r33; 227.5 to 264.0 ps on halo_r32; earlier readings (155.9 to 176.0 ps) left the wires out | physical_halo_r33, physical_halo_r32, `make check-physical-halo` |
 | Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist (halo_r35: scan_flush_halo_r35); top 6 chains, 73,561 flops with the partitions, pass on the finished netlists of both levels; top_r3d: 6 chains, 73,561 flops, pass (1,342 s); top_r3e: pass (1,600 s) | scan_flush_route, scan_flush_r2, scan_flush_r3c, scan_flush_r3d, scan_flush_r3e |
 | Port buffers behind partition pins | every top port that reaches a partition meets only buffers at both levels | 2,424 ports, pass (finished top of top_r3e with the partition of halo_r33) | port_buffers_r3e, `make check-port-buffers` |
-| Commit under a core reset | no commit lost | a reset at every fabric cycle from the commit to the fall of `cfg_pending` (offsets 0 to 8): the load follows every reset, before the fall at offsets 0 to 6 and after it at 7 and 8; on the earlier RTL the commit was lost at offsets 1 to 8 | reset_commit_bench, `make commit-order` |
+| Commit under a core reset | no commit lost; STATUS [0] tells whether a load follows the reset | a reset at every fabric cycle from the commit to four cycles after the fall of `cfg_pending` (offsets 0 to 12, fall at edge 8), STATUS [0] read from the fourth fabric edge after the reset falls: 1 at offsets 0 to 9, each followed by one load before `cfg_pending` fell; 0 at offsets 10 to 12, no layer-ready message until a new commit, which loaded once. On the RTL before it, STATUS [0] read 0 at offsets 7 to 9 and a load followed with no commit; on the RTL before that, the commit was lost at offsets 1 to 8 | reset_status_bench, reset_status_head, reset_commit_bench |
 | Shift-mode constraints | every scan flop clocked, no unconstrained endpoint | the partition's placed-database gate passes with its unconstrained-endpoint item (4,032 endpoints under the earlier shift-mode SDC); early sign-off passes at both levels; the partition's whole sign-off passes in shift mode (setup +8,694 ps SS, hold +0.35 ps FF); at the top, scan_en reached a clk_fab clock gate 1,268 ps past the 1 ns bound on a trial clock tree, and passes with one shift period (top_shift_probe); the top is not yet judged after routing | shift_gate_halo, early_r34, early_r35, halo_signoff_r35, top_shift_probe |
 | Four-state reset | no control output unknown | pass at both levels (23 and 462 signals) | `make four-state` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` in CI |
@@ -210,7 +213,6 @@ databases. Other targets:
 | `make check-port-buffers`, `check-port-buffers-cases` | Top ports that reach partition pins meet only buffers at the top and behind those pins inside the partition (`scripts/port_buffers.py`, on both finished netlists), and the check on its cases: good netlists, top logic on such a port, logic behind a partition pin, an unparsed statement and a top without a partition |
 | `make check-gds-dates` | The clearing of a GDS stream's dates (`scripts/gds_zero_dates.py`, run after each stream so that an unchanged database streams to the same file) on a good stream and on a cut-off one, one without ENDLIB and one with a short date record |
 | `make flat-timing` | Flat timing of both levels in sta, every mode at SS and FF |
-| `make commit-order` | The bench's `reset_commit` with `+strict_order`, a listed miss (see Open items) |
 | `make model` | Murphi models of the link protocol (about five minutes) |
 
 `build/` holds every result and is not committed. `scripts/congestion_png.py` draws the overflow map of a global route's congestion report, and `scripts/bump_sources.py` writes the top's supply feed points (`signoff/hxu_top.bumps.toml`).
@@ -225,31 +227,24 @@ covering runs.
 ## RTL changes
 
 Every back-end run in the tables above, up to top_r3f and halo_r33, built
-the RTL of commit 12aaa67. The only later RTL change is the commit
-handshake in `hxu_cfg_cdc` (and the raw `rst_core_n` that `hxu_top` feeds
-it), made because the bench test `reset_commit` failed: on the earlier RTL
-a core reset that began 1 to 8 fabric cycles after a commit lost it. The
-partition's RTL is unchanged. A further RTL change needs a reason from a
+the RTL of commit 12aaa67. The only later RTL changes are in the commit
+handshake of `hxu_cfg_cdc` (and the raw `rst_core_n` that `hxu_top` feeds
+it), each made because the bench test `reset_commit` failed. On the RTL
+of commit 12aaa67 a core reset that began 1 to 8 fabric cycles after a
+commit lost it. On the RTL of commit 43d2261, which top_r4 and top_r5
+built, a reset that the fabric side saw in the three fabric cycles after
+`cfg_pending` fell had the configuration loaded again while STATUS [0]
+read 0. The partition's RTL is unchanged. A further RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit.
 
 ## Open items
 
 See `signoff/pending` for every miss with its figure. Beside it:
 
-- `make commit-order` runs `reset_commit` with `+strict_order` and fails.
-  A core reset that begins in the last two fabric cycles before
-  `cfg_pending` falls is seen by the fabric side's synchroniser only after
-  the fall, so the kept configuration is loaded after the reset, after
-  `cfg_pending` has read 0 (offsets 7 and 8, loads 41 and 50 core cycles
-  after the fall). No synchronous design can see an asynchronous reset in
-  the cycle in which it begins. The documents state this behaviour, and
-  the bench's own run of `reset_commit` checks it. The row `commit_order`
-  of `signoff/pending` holds it.
-- The top of this RTL has not been routed or signed off (top_r5 has
-  reached its clock tree), and flat timing, the top's scan flush, its
-  physical check and the port-buffer check have not been run on it or
-  under the new shift-mode SDC. `signoff/pending` still gives the misses
-  of top_signoff_r3e.
+- The top of this RTL has not been routed or signed off, and flat
+  timing, the top's scan flush, its physical check and the port-buffer
+  check have not been run on it or under the new shift-mode SDC.
+  `signoff/pending` still gives the misses of top_signoff_r3e.
 - The partition's hold slack is +0.35 ps at FF in its sign-off
   (halo_signoff_r35), on the `rst_core_n` input, and flat timing has not
   been run on it.
