@@ -150,7 +150,10 @@ shift-mode SDC now bounds their paths into clk_fab by one shift period
 registers' bound now starts at the clk_core registers (``all_registers
 -clock clk_core``): with the same bound given from the clock, early
 sign-off judged the ports' bound to match no path, since the clock's bound
-already covered them. On the same database the probe then read 21 bounded
+already covered them (run early_r35_draft, on the draft SDC: exceptions
+failed, "matches no path"). A ``[[crossing]]`` entry for shift mode was
+tried as well (run crossing_trial_r35) and failed "matches no crossing",
+since sign-off does not search crossings in shift mode; it was dropped. On the same database the probe then read 21 bounded
 and no clocked clk_core-to-clk_fab endpoints, and shift setup of +734.0 ps
 at worst. Early sign-off of the placed top on the placed partition's views
 (run early_r35) passes lock, placement, exceptions, constrained and sdc.
@@ -175,9 +178,35 @@ f6eb1c8) built the top's clock tree in 590 s: partition pins padded to
 420.1 ps and registers to 645.2 ps at SS (farthest partition pins at
 371.0 ps before padding), 4,315 hold buffers for 5,293 endpoints, then
 setup +20.3 ps at SS and hold +9.5 ps at FF in functional mode, 66,289
-instances at 67.2% utilisation. Its global route was running when this
-record was written; the route, ECO, swap and finish stages, the GDS and
-the top's sign-off had not run.
+instances at 67.2% utilisation. Its later stages ran after the landing
+of the record's first version, and are added here from their reports:
+
+=================== ============== ============ =============== ===============
+Figure              Global route   Route stage  ECO, before     ECO, new global
+                    (top_r5_grt)   (iteration   repair          route
+                                   0)                           (top_r5_eco)
+=================== ============== ============ =============== ===============
+Setup at SS         -18.9 ps       -            -73.9 ps        -27.8 ps
+TNS at SS           -34.6 ps       -            -1,397.7 ps     -39.9 ps
+Hold at FF          -13.5 ps       -            -40.5 ps        -11.3 ps
+Hold at SS          -10.2 ps       -            +15.6 ps        -18.6 ps
+Instances           66,748         -            66,748          70,175
+Runtime             4,307 s        2,347 s      1,391 s (edit)  -
+=================== ============== ============ =============== ===============
+
+The global route left 72 overflowed edges to the detailed router. The
+route stage (run top_r5_route) ended after iteration 0 with 43,573
+violations. The ECO edit, on the extraction of those wires, found 1,830
+slew and 6 capacitance misses, inserted 47 input and 259 output port
+buffers (2,708 ports reach only partition pins or buffers and took none),
+made one clock driver stronger in each of three rounds, inserted 502
+buffers for slew, repaired setup to +30.3 ps on its own estimate,
+inserted 2,617 hold buffers for 876 endpoints (-40.5 ps at FF before) and
+no delay cell after them: 3,427 cells added and 185 resized in all. The whole detailed route of the ECO stage was cut off by the
+end of the session, so no ``eco.odb`` was written, and the swap, finish,
+GDS and sign-off did not run. top_r5 was built from the RTL of commit
+43d2261, which a later bench test found wrong (record "STATUS [0] after a
+core reset"), and it is not taken further.
 
 6. What was not run
 ===================

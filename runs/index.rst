@@ -209,4 +209,11 @@ halo_signoff_r35             hxu_halo sign-off     +8.3     0.0       +0.35     
 scan_flush_halo_r35          hxu_halo scan flush   -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
 physical_halo_r35            hxu_halo checks       -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
 top_r5_cts                   hxu_top  clock tree   +20.3    0.0       +9.5       -        -     67.2% util   Partition r35: sign-off under the shift-mode SDC, and top r5
+early_r35_draft              hxu_top  early        -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
+crossing_trial_r35           hxu_top  early        -        -         -          -        -     -            Partition r35: sign-off under the shift-mode SDC, and top r5
+top_r5_grt                   hxu_top  global route -18.9    -34.6     -13.5      72       -     67.3% util   Partition r35: sign-off under the shift-mode SDC, and top r5
+top_r5_route                 hxu_top  route        -        -         -          -        43573 -            Partition r35: sign-off under the shift-mode SDC, and top r5
+top_r5_eco                   hxu_top  ECO edit     -27.8    -39.9     -11.3      -        -     67.4% util   Partition r35: sign-off under the shift-mode SDC, and top r5
+reset_status_head            hxu_top  bench        -        -         -          -        -     -            STATUS [0] after a core reset
+reset_status_bench           hxu_top  bench        -        -         -          -        -     -            STATUS [0] after a core reset
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

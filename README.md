@@ -133,7 +133,12 @@ on the working tree that became commit d913ded (its shift-mode SDC, before
 a comment was reworded); halo_signoff_r34, scan_flush_halo_r34,
 physical_halo_r34 and top_r4 on commit d913ded. halo_r35 (mend stage, finish, GDS and views),
 halo_signoff_r35, scan_flush_halo_r35, physical_halo_r35 and top_r5 come
-from commit f6eb1c8.
+from commit f6eb1c8. early_r35_draft and crossing_trial_r35 ran on the
+working tree that became commit d913ded, with the draft SDC and sign-off
+entry that their record gives. reset_status_bench ran the bench
+of commit 2365d94, and reset_status_head the same bench with the
+`hxu_cfg_cdc` of commit c65872d; the top run top_r6 builds commit
+2365d94.
 The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
