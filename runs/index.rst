@@ -216,4 +216,10 @@ top_r5_route                 hxu_top  route        -        -         -         
 top_r5_eco                   hxu_top  ECO edit     -27.8    -39.9     -11.3      -        -     67.4% util   Partition r35: sign-off under the shift-mode SDC, and top r5
 reset_status_head            hxu_top  bench        -        -         -          -        -     -            STATUS [0] after a core reset
 reset_status_bench           hxu_top  bench        -        -         -          -        -     -            STATUS [0] after a core reset
+top_r6_place                 hxu_top  placement    +16.6    0.0       -9.1       -        -     67% util     Top r6: the top of the mended commit handshake
+top_r6_cts                   hxu_top  clock tree   +12.9    0.0       +9.7       -        -     67.2% util   Top r6: the top of the mended commit handshake
+top_r6_grt                   hxu_top  global route -150.8   -1,469.2  -28.0      70       -     67.3% util   Top r6: the top of the mended commit handshake
+top_r6_route                 hxu_top  route        -        -         -          -        44243 -            Top r6: the top of the mended commit handshake
+top_r6_eco                   hxu_top  ECO edit     -51.3    -469.4    -7.7       -        -     67.5% util   Top r6: the top of the mended commit handshake
+flat_place_r6_shift          both     flat timing  -        -         -9.1       -        -     -            Top r6: the top of the mended commit handshake
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -40,10 +40,16 @@ earlier shift-mode SDC.
 The top's shift-mode SDC now bounds `scan_en`, `test_mode` and
 `rst_core_n` into the clk_fab domain by one shift period instead of 1 ns,
 which the scan enable tree missed by 1,268 ps on a trial top (probe
-top_shift_probe). The top of the new RTL (top_r5, on halo_r35's views)
-has reached its clock tree (setup +20.3 ps at SS, hold +9.5 ps at FF); its
-route, ECO, finish and sign-off have not run. The top route stage now ends
-after its first iteration, since the ECO stage routes the whole top again.
+top_shift_probe). Flat timing of the placed netlists under the new
+shift-mode SDC reads no unconstrained endpoint (flat_place_r6_shift;
+48,011 under the earlier SDC). The top of this RTL (top_r6, on halo_r35's
+views, record "Top r6: the top of the mended commit handshake") has been
+taken through its ECO edit: setup -51.3 ps at SS in the east arbiter and
+hold -7.7 ps at FF on the edit's fresh global route. Its ECO route, swap,
+finish and sign-off had not ended when this was written. top_r5, on the
+RTL before this one, was stopped in its ECO route. The top route stage
+now ends after its first iteration, since the ECO stage routes the whole
+top again.
 
 The top (top_r3, on the partition's routed views) has been taken through
 the flow's own chain: route, ECO with its whole reroute, swap, finish and
@@ -137,8 +143,9 @@ from commit f6eb1c8. early_r35_draft and crossing_trial_r35 ran on the
 working tree that became commit d913ded, with the draft SDC and sign-off
 entry that their record gives. reset_status_bench ran the bench
 of commit 2365d94, and reset_status_head the same bench with the
-`hxu_cfg_cdc` of commit c65872d; the top run top_r6 builds commit
-2365d94.
+`hxu_cfg_cdc` of commit c65872d. top_r6 (synthesis to ECO edit) builds
+the RTL of commit 2365d94 with the flow of commit f6eb1c8, unchanged in
+it, and flat_place_r6_shift ran on commit 7ac6a54.
 The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
@@ -246,10 +253,11 @@ report, a review finding or a failing test, named in its commit.
 
 See `signoff/pending` for every miss with its figure. Beside it:
 
-- The top of this RTL has not been routed or signed off, and flat
-  timing, the top's scan flush, its physical check and the port-buffer
-  check have not been run on it or under the new shift-mode SDC.
-  `signoff/pending` still gives the misses of top_signoff_r3e.
+- The top of this RTL has not been routed or signed off (top_r6 has
+  reached its ECO route), and flat timing of routed netlists, the top's
+  scan flush, its physical check and the port-buffer check have not been
+  run on it or under the new shift-mode SDC. `signoff/pending` still gives
+  the misses of top_signoff_r3e.
 - The partition's hold slack is +0.35 ps at FF in its sign-off
   (halo_signoff_r35), on the `rst_core_n` input, and flat timing has not
   been run on it.
