@@ -202,9 +202,10 @@ buffers (2,708 ports reach only partition pins or buffers and took none),
 made one clock driver stronger in each of three rounds, inserted 502
 buffers for slew, repaired setup to +30.3 ps on its own estimate,
 inserted 2,617 hold buffers for 876 endpoints (-40.5 ps at FF before) and
-no delay cell after them: 3,427 cells added and 185 resized in all. The whole detailed route of the ECO stage was cut off by the
-end of the session, so no ``eco.odb`` was written, and the swap, finish,
-GDS and sign-off did not run. top_r5 was built from the RTL of commit
+no delay cell after them: 3,427 cells added and 185 resized in all.
+The whole detailed route of the ECO stage was stopped before it ended, so
+no ``eco.odb`` was written, and the swap, finish, GDS and sign-off did not
+run. top_r5 was built from the RTL of commit
 43d2261, which a later bench test found wrong (record "STATUS [0] after a
 core reset"), and it is not taken further.
 
