@@ -222,4 +222,12 @@ top_r6_grt                   hxu_top  global route -150.8   -1,469.2  -28.0     
 top_r6_route                 hxu_top  route        -        -         -          -        44243 -            Top r6: the top of the mended commit handshake
 top_r6_eco                   hxu_top  ECO edit     -51.3    -469.4    -7.7       -        -     67.5% util   Top r6: the top of the mended commit handshake
 flat_place_r6_shift          both     flat timing  -        -         -9.1       -        -     -            Top r6: the top of the mended commit handshake
+function_r36                 hxu_top  function     -        -         -          -        -     -            STATUS [0] after a core reset
+top_r6_ecoroute              hxu_top  ECO route    -86.4    -1,498.6  -40.3      -        0     67.5% util   Top r6: the top of the mended commit handshake
+top_r6_swap                  hxu_top  swap         +10.1    0.0       -33.1      -        -     67.5% util   Top r6: the top of the mended commit handshake
+top_r6_final                 hxu_top  finish, GDS  +4.5     0.0       -34.4      -        -     67.5% util   Top r6: the top of the mended commit handshake
+top_r6_hold                  hxu_top  probe        -        -         -33.1      -        -     -            Top r6: the top of the mended commit handshake
+top_signoff_r6_partial       hxu_top  sign-off     -        -         -34.4      -        -     -            Top r6: the top of the mended commit handshake
+hold_trial1                  hxu_top  ECO trial    -        -         -          -        -     -            Top r6: the top of the mended commit handshake
+hold_trial2                  hxu_top  ECO trial    -        -         -          -        -     -            Top r6: the top of the mended commit handshake
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -108,7 +108,9 @@ Result          BENCH FAIL, 45 checks failed        BENCH PASS
 On the mended RTL ``cfg_pending`` fell at fabric edges 22 to 36 after the
 resets of offsets 0 to 9, each after its load. The bench's ``reset_core``,
 ``reset_fab``, ``commit``, ``layer_order`` and ``stalls`` tests also pass
-on it (run reset_status_bench).
+on it (run reset_status_bench). ``signoff run signoff/hxu_top.toml --only
+lock,design,bench,coverage,mutants`` on the same tree (run function_r36)
+passed all five checks, mutants 2 of 2.
 
 5. Not run
 ==========

@@ -80,11 +80,105 @@ scan enable tree is built after placement. Hold in shift mode read
 partition edges, with ideal clocks. None of it stands for the routed
 design.
 
-4. Not run when this record was written
-=======================================
+4. ECO route, swap and finish
+=============================
 
-- The ECO stage's whole detailed route (about 3.4 h on
-  top_r3f), the swap and finish stages and the GDS.
+The ECO stage's whole detailed route reached 0 violations at iteration 14
+(violations after iterations 0, 1 and 2: 45,768, 9,207 and 8,027) in
+12,090 s at 14 threads. The swap stage swapped 1,250 cells (360 s), and
+the finish stage laid the partition straps and bump mesh and wrote the
+GDS. From the stages' own reports (flow's extraction):
+
+=================== ============== ============== ==============
+Figure              ECO (routed)   Swap           Finish
+=================== ============== ============== ==============
+Setup at SS         -86.4 ps       +10.1 ps       +4.5 ps
+TNS at SS           -1,498.6 ps    0.0            0.0
+Hold at FF          -40.3 ps       -33.1 ps       -34.4 ps
+TNS hold at FF      -14,687.9 ps   -9,511.8 ps    -10,533.3 ps
+Hold at SS          +17.7 ps       -              +18.1 ps
+Route violations    0              -              -
+Instances           70,812         70,812         70,812
+=================== ============== ============== ==============
+
+Partition clock pins on the finished top (``final.partition_clocks.txt``,
+late at SS): u_halo_n0 476.8, n1 469.6, n2 487.6, n3 526.3, s0 479.2,
+s1 469.5, s2 487.6, s3 526.3 ps. The two east-column partitions are
+clocked 39 to 57 ps after the others.
+
+Worst hold path at FF after the ECO route (``eco.hold_fast.txt``)::
+
+   342.2  clock network delay (propagated), launch
+   u_aggr_east/g_link[4].u_link/rx_flit[143]_reg/QN, four BUFx2 and an
+   INVx1 on the way, 442.3 data arrival at u_halo_n3/east_rx_flit[143]
+   379.0  clock network delay (propagated), capture at u_halo_n3/clk_core
+    95.5  library hold time (partition fast view)
+   -40.3  slack (VIOLATED)
+
+.. figure:: ../doc/images/hxu_top_r6.png
+
+   Finished top hxu_top of top_r6 (``reports/layout.png`` of the gds-top
+   target).
+
+5. Hold misses after the swap (probe top_r6_hold)
+=================================================
+
+A scratch OpenROAD session read ``swap.odb`` with the swap stage's
+extraction and listed every hold endpoint under 0 at FF
+(``report_checks -format end``): 665 endpoints, all at pins of u_halo_n3
+and u_halo_s3 but four ``noc_tx_data`` ports (-1.4 ps): ``east_rx_flit``
+144 and 144 pins (worst -33.1 ps), ``outer_rx_flit`` 144 and 143 (-21.2
+ps), ``tap_data`` 30 and 30 (-9.3 ps), and single token, credit, valid and
+ready pins (worst -22.0 ps). Hold at SS had no miss.
+
+6. Partial sign-off (run top_signoff_r6_partial)
+================================================
+
+``signoff run signoff/hxu_top.toml --only
+slack,clocks,electrical,crossings,sdc,constrained,exceptions -j 4`` on the
+finished top, into a folder of its own. It is not a whole run and was not
+recorded in ``runs/signoff.csv``. Three checks ended; clocks, sdc,
+constrained and exceptions were still running at the end of the run and
+have no result.
+
+=========== ======== ======================================================
+Check       Result   Figures
+=========== ======== ======================================================
+crossings   PASS     7 of 7 items (1,120 s)
+slack       OPEN     25 of 30 items, setup among the passes (1,933 s).
+                     Hold at FF -34.4 ps in both modes (889 of 39,581
+                     endpoints, u_aggr_east/g_link[4] into
+                     u_halo_n3/east_rx_flit); at TT -6.0 ps
+                     (core3_tap_data[66] into u_halo_n3, 16 endpoints);
+                     shift hold at SS -7.0 ps from test_mode into
+                     core_reset_n_reg/D (1 endpoint)
+electrical  OPEN     6 of 13 items (1,931 s). Slew over 320 ps on 75 pins at
+                     SS, 29 at TT, 27 at FF in both modes (worst scan_out[0],
+                     642.7 ps at SS); 2,424 ports meet logic with no buffer
+                     or pad between (port_buffers)
+=========== ======== ======================================================
+
+7. Hold mend trials (hold_trial1, hold_trial2)
+==============================================
+
+Two scratch sessions on ``swap.odb``, not flow stages and not committed:
+
+- hold_trial1: the flow's ``mend_hold_endpoints`` (HB4xp67, 5 ps margin,
+  10 ps setup guard) placed 792 delay cells for 883 endpoints at the
+  partition pins; 105 endpoints, all ``noc_tx_data`` ports, were limited
+  by setup. ``legalise_changed``, with every other cell locked, failed
+  (DPL-0036): 487 cells found no free site at the partitions' edges.
+- hold_trial2: 778 delay cells at the drivers of those pins, legalised as
+  the ECO stage does (``absorb_into_regions 2.0``, ``detailed_placement
+  -max_displacement {80 70}``), moved at most 4.1 um. The session then ran
+  on one thread for over an hour without reaching the detailed route and
+  was stopped with no result; where the time went is not known.
+
+8. Not run
+==========
+
 - The top's whole sign-off, flat timing of the routed netlists in both
   modes, the top's scan flush, its physical check and the port-buffer
-  check. ``signoff/pending`` still gives the misses of top_signoff_r3e.
+  check.
+- No flow stage mends the hold misses above; the top of this RTL is not
+  signed off.

@@ -43,10 +43,14 @@ which the scan enable tree missed by 1,268 ps on a trial top (probe
 top_shift_probe). Flat timing of the placed netlists under the new
 shift-mode SDC reads no unconstrained endpoint (flat_place_r6_shift;
 48,011 under the earlier SDC). The top of this RTL (top_r6, on halo_r35's
-views, record "Top r6: the top of the mended commit handshake") has been
-taken through its ECO edit: setup -51.3 ps at SS in the east arbiter and
-hold -7.7 ps at FF on the edit's fresh global route. Its ECO route, swap,
-finish and sign-off had not ended when this was written. top_r5, on the
+views, record "Top r6: the top of the mended commit handshake") reaches
+GDS with no route violation: setup +4.5 ps at SS (met) and hold -34.4 ps
+at FF (open, 889 endpoints at the pins of u_halo_n3 and u_halo_s3, whose
+clock pins stand 39 to 57 ps after the other partitions'). A partial
+sign-off of it (top_signoff_r6_partial) passes crossings and leaves slack
+(that hold, -6.0 ps at TT, shift hold -7.0 ps at SS from `test_mode`) and
+electrical open; its whole sign-off has not run, and no flow stage mends
+the hold misses yet. top_r5, on the
 RTL before this one, was stopped in its ECO route. The top route stage
 now ends after its first iteration, since the ECO stage routes the whole
 top again.
@@ -81,6 +85,8 @@ violation at iteration 16 and, after the swap and finish stages, reads
 setup +15.2 ps at SS (TNS 0) and hold +2.0 ps at FF in the flow's own
 extraction; it has not been signed off. The RTL is frozen
 (see below). Every miss is listed in `signoff/pending`.
+
+![Finished top hxu_top (run top_r6, RTL of commit 2365d94)](doc/images/hxu_top_r6.png)
 
 ![Finished top hxu_top (run top_r3f): eight partitions along the spine, M2 to M7, with the supply straps added over the partitions](doc/images/hxu_top_r3f.png)
 
@@ -143,7 +149,9 @@ from commit f6eb1c8. early_r35_draft and crossing_trial_r35 ran on the
 working tree that became commit d913ded, with the draft SDC and sign-off
 entry that their record gives. reset_status_bench ran the bench
 of commit 2365d94, and reset_status_head the same bench with the
-`hxu_cfg_cdc` of commit c65872d. top_r6 (synthesis to ECO edit) builds
+`hxu_cfg_cdc` of commit c65872d, and function_r36 ran on commit 2365d94's
+tree. top_r6 (synthesis to GDS), top_r6_hold, top_signoff_r6_partial,
+hold_trial1 and hold_trial2 build
 the RTL of commit 2365d94 with the flow of commit f6eb1c8, unchanged in
 it, and flat_place_r6_shift ran on commit 7ac6a54.
 The macro Liberty
@@ -169,12 +177,12 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition sign-off, first whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
 | Partition sign-off, rebuild halo_r32 | SIGNOFF PASS | OPEN: the same 26 checks pass and electrical is open (same 2 pins); setup +8.6 ps SS, hold +1.5 ps FF, 75.98 mW | halo_signoff_r32_swapfix |
 | Partition sign-off, rebuild halo_r31 | SIGNOFF PASS | OPEN: 26 checks pass, slack (setup +8.6 ps SS, hold +1.5 ps FF), routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins of one net over 320 ps at SS, worst 344.2 ps); 75.98 mW | halo_signoff_r31_margin |
-| Top sign-off, whole run | SIGNOFF PASS | OPEN on top_r3e (supply straps and bump mesh after routing): 22 pass, ir among them; open routing (55, 15 shorts), drc (2 markers), lvs (7 shorts), slack (setup -20.1 ps SS, input hold -8.8 ps FF, shift hold -65.6 ps SS), clocks, electrical, levels. Before it, top_r3d: FAIL, 21 pass, ir 10.85%/9.74% with the partitions' 625.68 mW counted, setup -10.7 ps SS. Earlier, top_r3c_noeco (without the ECO stage): 20 pass, ir 1.15%/1.27% on 17.66 mW with the partitions unmatched, hold -43.5 ps FF | top_signoff_r3e, top_signoff_r3d, top_signoff_r3c_noeco |
+| Top sign-off, whole run | SIGNOFF PASS | not run on top_r6; its partial run passes crossings, slack open (hold -34.4 ps FF, -6.0 ps TT, shift hold -7.0 ps SS), electrical open (75 slew pins at SS, port_buffers), clocks/sdc/constrained/exceptions without result (top_signoff_r6_partial). Last whole run: OPEN on top_r3e (supply straps and bump mesh after routing): 22 pass, ir among them; open routing (55, 15 shorts), drc (2 markers), lvs (7 shorts), slack (setup -20.1 ps SS, input hold -8.8 ps FF, shift hold -65.6 ps SS), clocks, electrical, levels. Before it, top_r3d: FAIL, 21 pass, ir 10.85%/9.74% with the partitions' 625.68 mW counted, setup -10.7 ps SS. Earlier, top_r3c_noeco (without the ECO stage): 20 pass, ir 1.15%/1.27% on 17.66 mW with the partitions unmatched, hold -43.5 ps FF | top_signoff_r6_partial, top_signoff_r3e, top_signoff_r3d, top_signoff_r3c_noeco |
 | Static IR drop, top | 1.5% a rail (2% with the partition's 0.5%) | 1.28% VDD, 1.22% VSS at 625.68 mW with the bump map's 12 um pads; 10.85% and 9.74% on top_r3d's floorplan grid | top_signoff_r3e, top_signoff_r3d |
 | Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS (read without wires); setup +11.5 ps, hold +9.1 ps FF after the tree. On the fixed views: pins 431.3 to 436.3 ps (estimate), setup +11.5 ps, hold +9.1 ps FF and +10.9 ps SS after the tree. Finished top of top_r3c_noeco: pins 435.6 to 455.2 ps at SS, port registers within 6.4 ps of their mean. Finished top of top_r3d: pins 444.1 to 459.8 ps at SS, port registers within 8.2 ps of their own mean at SS and 8.7 ps at FF; sign-off's port skew against the mean of all the clock's registers 70.3 ps at FF | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2, top_r3_cts, physical_top_r3c, physical_top_r3d, top_signoff_r3d |
 | Top global route | no overflow | slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair). On the fixed views, with slews repaired 15% below the limit: -145.0 ps before and -164.6 ps after the repair (east arbiter), hold -20.2 ps FF, 52 overflowed edges; on the views of halo_r32_swapfix -235.5 ps before and -81.5 ps after it (core reset to the far partitions), TNS -0.23 ns, hold -17.3 ps FF, 55 overflowed edges | top_r2_grt_nohold, top_r2_grt_fresh, top_r3_grt, top_r3c_grt |
-| Top detailed route | no violation | 4 after the route stage (iteration 8); the ECO stage's whole route of the edited top 54, its two incremental DRC rounds left 841 (no longer run); 66 after the route stage of top_r3 (8,201 s); 55 after the ECO stage's whole route of top_r3d (8,302 s at 14 threads), 15 shorts in sign-off's routing check; 0 after the whole route of top_r3f, run to iteration 16 (12,166 s) | top_r2_route, top_r2_eco_full, top_r3c_route, top_r3d, top_signoff_r3d, top_r3f_route |
-| Top routed timing | met | top_r3f (ECO round, swap, finish): +15.2 ps SS, TNS 0, +2.0 ps FF (flow's extraction, not signed off). top_r3e, finished with the supply straps and bump mesh: -20.1 ps SS (the two cfg_load paths), +3.0 ps FF (flow's extraction). On the partition's final views: setup -600.1 ps SS and hold -82.5 ps FF before the ECO stage, -116.9 ps SS (TNS -1.56 ns, east aggregator arbiter) and -19.5 ps FF after it (flow's extraction). Top of top_r3 on the views with clock wires: -55.6 ps SS and -52.0 ps FF routed; finished without the ECO stage, +6.8 ps SS (TNS 0) and -43.5 ps FF after the swap stage | top_r3f, top_r3e, top_r2_eco_full, top_r3c_noeco |
+| Top detailed route | no violation | met on top_r6: 0 after the ECO stage's whole route, at iteration 14 (12,090 s); 4 after the route stage (iteration 8); the ECO stage's whole route of the edited top 54, its two incremental DRC rounds left 841 (no longer run); 66 after the route stage of top_r3 (8,201 s); 55 after the ECO stage's whole route of top_r3d (8,302 s at 14 threads), 15 shorts in sign-off's routing check; 0 after the whole route of top_r3f, run to iteration 16 (12,166 s) | top_r2_route, top_r2_eco_full, top_r3c_route, top_r3d, top_signoff_r3d, top_r3f_route, top_r6_ecoroute |
+| Top routed timing | met | open on top_r6 (RTL of commit 2365d94): setup +4.5 ps SS (TNS 0, met), hold -34.4 ps FF (TNS -10.5 ns) after swap and finish; -86.4 / -40.3 ps after the ECO route. Earlier, top_r3f (ECO round, swap, finish): +15.2 ps SS, TNS 0, +2.0 ps FF (flow's extraction, not signed off). top_r3e, finished with the supply straps and bump mesh: -20.1 ps SS (the two cfg_load paths), +3.0 ps FF (flow's extraction). On the partition's final views: setup -600.1 ps SS and hold -82.5 ps FF before the ECO stage, -116.9 ps SS (TNS -1.56 ns, east aggregator arbiter) and -19.5 ps FF after it (flow's extraction). Top of top_r3 on the views with clock wires: -55.6 ps SS and -52.0 ps FF routed; finished without the ECO stage, +6.8 ps SS (TNS 0) and -43.5 ps FF after the swap stage | top_r6_final, top_r6_swap, top_r6_ecoroute, top_r3f, top_r3e, top_r2_eco_full, top_r3c_noeco |
 | Flat timing, routed netlists | met | top_r3e with halo_r32_swapfix: func setup -56.8 ps SS (cfg_load into u_halo_n0), hold -12.9 ps FF across edges, shift hold -23.2 ps SS and -15.5 ps FF (flat_route_r3e). top_r3c_noeco with halo_r32_swapfix: func setup -24.3 ps SS (core reset into u_halo_n0, across the edge), hold -54.9 ps FF across edges (u_aggr_east links into u_halo_s3 and u_halo_n3); shift hold -30.8 ps SS, -48.0 ps FF. Earlier, top_r2: func setup -116.9 ps SS (-18.0 ps across partition edges, u_halo_n0 into u_sts_cdc), hold -70.4 ps FF across edges (u_aggr_east links into u_halo_s3 and u_halo_n3); shift hold -40.1 ps SS, -57.3 ps FF. On top_r3d (the flow's own chain): func setup -47.6 ps SS (cfg_load into u_halo_n0, across the edge), hold -13.4 ps FF across edges; shift hold -22.0 ps SS, -15.3 ps FF; parasitics item passes | flat_route_r3e, flat_route_r3c, flat_route_r2, flat_route_r3d |
 | Flat timing, placed netlists | met | setup +61.2 ps SS, hold -9.8 ps FF (top-internal); across edges +144.0 / +13.3 ps | flat_place |
 | Plain channels, top | at most 12 um | 11.97 um | top_place_regions, `make check-physical-top` |
@@ -184,7 +192,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Scan chains | every flop on a chain, flush passes | partition 4 chains, 7,113 flops, pass on the final netlist (halo_r35: scan_flush_halo_r35); top 6 chains, 73,561 flops with the partitions, pass on the finished netlists of both levels; top_r3d: 6 chains, 73,561 flops, pass (1,342 s); top_r3e: pass (1,600 s) | scan_flush_route, scan_flush_r2, scan_flush_r3c, scan_flush_r3d, scan_flush_r3e |
 | Port buffers behind partition pins | every top port that reaches a partition meets only buffers at both levels | 2,424 ports, pass (finished top of top_r3e with the partition of halo_r33) | port_buffers_r3e, `make check-port-buffers` |
 | Commit under a core reset | no commit lost; STATUS [0] tells whether a load follows the reset | a reset at every fabric cycle from the commit to four cycles after the fall of `cfg_pending` (offsets 0 to 12, fall at edge 8), STATUS [0] read from the fourth fabric edge after the reset falls: 1 at offsets 0 to 9, each followed by one load before `cfg_pending` fell; 0 at offsets 10 to 12, no layer-ready message until a new commit, which loaded once. On the RTL before it, STATUS [0] read 0 at offsets 7 to 9 and a load followed with no commit; on the RTL before that, the commit was lost at offsets 1 to 8 | reset_status_bench, reset_status_head, reset_commit_bench |
-| Shift-mode constraints | every scan flop clocked, no unconstrained endpoint | the partition's placed-database gate passes with its unconstrained-endpoint item (4,032 endpoints under the earlier shift-mode SDC); early sign-off passes at both levels; the partition's whole sign-off passes in shift mode (setup +8,694 ps SS, hold +0.35 ps FF); at the top, scan_en reached a clk_fab clock gate 1,268 ps past the 1 ns bound on a trial clock tree, and passes with one shift period (top_shift_probe); the top is not yet judged after routing | shift_gate_halo, early_r34, early_r35, halo_signoff_r35, top_shift_probe |
+| Shift-mode constraints | every scan flop clocked, no unconstrained endpoint | the partition's placed-database gate passes with its unconstrained-endpoint item (4,032 endpoints under the earlier shift-mode SDC); early sign-off passes at both levels; the partition's whole sign-off passes in shift mode (setup +8,694 ps SS, hold +0.35 ps FF); at the top, scan_en reached a clk_fab clock gate 1,268 ps past the 1 ns bound on a trial clock tree, and passes with one shift period (top_shift_probe); flat timing of the placed netlists reads 0 unconstrained endpoints at SS and FF (flat_place_r6_shift, commit 7ac6a54; 48,011 under the earlier SDC); the routed top_r6 misses shift hold by 7.0 ps at SS (`test_mode` into `core_reset_n_reg/D`, top_signoff_r6_partial), open; flat timing of routed netlists not run | shift_gate_halo, early_r34, early_r35, halo_signoff_r35, top_shift_probe, flat_place_r6_shift, top_signoff_r6_partial |
 | Four-state reset | no control output unknown | pass at both levels (23 and 462 signals) | `make four-state` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` in CI |
 | Mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` in CI |
@@ -253,8 +261,10 @@ report, a review finding or a failing test, named in its commit.
 
 See `signoff/pending` for every miss with its figure. Beside it:
 
-- The top of this RTL has not been routed or signed off (top_r6 has
-  reached its ECO route), and flat timing of routed netlists, the top's
+- The top of this RTL (top_r6) is routed and finished but misses hold
+  (-34.4 ps at FF at u_halo_n3 and u_halo_s3, shift hold -7.0 ps at SS);
+  no flow stage mends it yet, its whole sign-off has not run, and flat
+  timing of routed netlists, the top's
   scan flush, its physical check and the port-buffer check have not been
   run on it or under the new shift-mode SDC. `signoff/pending` still gives
   the misses of top_signoff_r3e.
