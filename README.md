@@ -179,8 +179,8 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition sign-off, rebuild halo_r31 | SIGNOFF PASS | OPEN: 26 checks pass, slack (setup +8.6 ps SS, hold +1.5 ps FF), routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins of one net over 320 ps at SS, worst 344.2 ps); 75.98 mW | halo_signoff_r31_margin |
 | Top sign-off, whole run | SIGNOFF PASS | not run on top_r6; its partial run passes crossings, slack open (hold -34.4 ps FF, -6.0 ps TT, shift hold -7.0 ps SS), electrical open (75 slew pins at SS, port_buffers), clocks/sdc/constrained/exceptions without result (top_signoff_r6_partial). Last whole run: OPEN on top_r3e (supply straps and bump mesh after routing): 22 pass, ir among them; open routing (55, 15 shorts), drc (2 markers), lvs (7 shorts), slack (setup -20.1 ps SS, input hold -8.8 ps FF, shift hold -65.6 ps SS), clocks, electrical, levels. Before it, top_r3d: FAIL, 21 pass, ir 10.85%/9.74% with the partitions' 625.68 mW counted, setup -10.7 ps SS. Earlier, top_r3c_noeco (without the ECO stage): 20 pass, ir 1.15%/1.27% on 17.66 mW with the partitions unmatched, hold -43.5 ps FF | top_signoff_r6_partial, top_signoff_r3e, top_signoff_r3d, top_signoff_r3c_noeco |
 | Static IR drop, top | 1.5% a rail (2% with the partition's 0.5%) | 1.28% VDD, 1.22% VSS at 625.68 mW with the bump map's 12 um pads; 10.85% and 9.74% on top_r3d's floorplan grid | top_signoff_r3e, top_signoff_r3d |
-| Top clock tree | partition pins 0.20 ns, registers balanced | pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS (read without wires); setup +11.5 ps, hold +9.1 ps FF after the tree. On the fixed views: pins 431.3 to 436.3 ps (estimate), setup +11.5 ps, hold +9.1 ps FF and +10.9 ps SS after the tree. Finished top of top_r3c_noeco: pins 435.6 to 455.2 ps at SS, port registers within 6.4 ps of their mean. Finished top of top_r3d: pins 444.1 to 459.8 ps at SS, port registers within 8.2 ps of their own mean at SS and 8.7 ps at FF; sign-off's port skew against the mean of all the clock's registers 70.3 ps at FF | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2, top_r3_cts, physical_top_r3c, physical_top_r3d, top_signoff_r3d |
-| Top global route | no overflow | slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair). On the fixed views, with slews repaired 15% below the limit: -145.0 ps before and -164.6 ps after the repair (east arbiter), hold -20.2 ps FF, 52 overflowed edges; on the views of halo_r32_swapfix -235.5 ps before and -81.5 ps after it (core reset to the far partitions), TNS -0.23 ns, hold -17.3 ps FF, 55 overflowed edges | top_r2_grt_nohold, top_r2_grt_fresh, top_r3_grt, top_r3c_grt |
+| Top clock tree | partition pins 0.20 ns, registers balanced | open: top_r6 (RTL of commit 2365d94) pins 431.9 to 436.1 ps at SS after the tree, 454.1 to 473.9 ps at global route and 469.5 to 526.3 ps on the finished top (u_halo_n3 and u_halo_s3 latest), 4,571 hold buffers, setup +12.9 ps, hold +9.7 ps FF after the tree. Earlier: pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS (read without wires); setup +11.5 ps, hold +9.1 ps FF after the tree. On the fixed views: pins 431.3 to 436.3 ps (estimate), setup +11.5 ps, hold +9.1 ps FF and +10.9 ps SS after the tree. Finished top of top_r3c_noeco: pins 435.6 to 455.2 ps at SS, port registers within 6.4 ps of their mean. Finished top of top_r3d: pins 444.1 to 459.8 ps at SS, port registers within 8.2 ps of their own mean at SS and 8.7 ps at FF; sign-off's port skew against the mean of all the clock's registers 70.3 ps at FF | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2, top_r3_cts, physical_top_r3c, physical_top_r3d, top_signoff_r3d, top_r6_cts, top_r6_final |
+| Top global route | no overflow | open: top_r6 -296.6 ps SS before and -150.8 ps after the repair (east arbiter), hold -28.0 ps FF, 70 overflowed edges left to the detailed router. Earlier: slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair). On the fixed views, with slews repaired 15% below the limit: -145.0 ps before and -164.6 ps after the repair (east arbiter), hold -20.2 ps FF, 52 overflowed edges; on the views of halo_r32_swapfix -235.5 ps before and -81.5 ps after it (core reset to the far partitions), TNS -0.23 ns, hold -17.3 ps FF, 55 overflowed edges | top_r2_grt_nohold, top_r2_grt_fresh, top_r3_grt, top_r3c_grt, top_r6_grt |
 | Top detailed route | no violation | met on top_r6: 0 after the ECO stage's whole route, at iteration 14 (12,090 s); 4 after the route stage (iteration 8); the ECO stage's whole route of the edited top 54, its two incremental DRC rounds left 841 (no longer run); 66 after the route stage of top_r3 (8,201 s); 55 after the ECO stage's whole route of top_r3d (8,302 s at 14 threads), 15 shorts in sign-off's routing check; 0 after the whole route of top_r3f, run to iteration 16 (12,166 s) | top_r2_route, top_r2_eco_full, top_r3c_route, top_r3d, top_signoff_r3d, top_r3f_route, top_r6_ecoroute |
 | Top routed timing | met | open on top_r6 (RTL of commit 2365d94): setup +4.5 ps SS (TNS 0, met), hold -34.4 ps FF (TNS -10.5 ns) after swap and finish; -86.4 / -40.3 ps after the ECO route. Earlier, top_r3f (ECO round, swap, finish): +15.2 ps SS, TNS 0, +2.0 ps FF (flow's extraction, not signed off). top_r3e, finished with the supply straps and bump mesh: -20.1 ps SS (the two cfg_load paths), +3.0 ps FF (flow's extraction). On the partition's final views: setup -600.1 ps SS and hold -82.5 ps FF before the ECO stage, -116.9 ps SS (TNS -1.56 ns, east aggregator arbiter) and -19.5 ps FF after it (flow's extraction). Top of top_r3 on the views with clock wires: -55.6 ps SS and -52.0 ps FF routed; finished without the ECO stage, +6.8 ps SS (TNS 0) and -43.5 ps FF after the swap stage | top_r6_final, top_r6_swap, top_r6_ecoroute, top_r3f, top_r3e, top_r2_eco_full, top_r3c_noeco |
 | Flat timing, routed netlists | met | top_r3e with halo_r32_swapfix: func setup -56.8 ps SS (cfg_load into u_halo_n0), hold -12.9 ps FF across edges, shift hold -23.2 ps SS and -15.5 ps FF (flat_route_r3e). top_r3c_noeco with halo_r32_swapfix: func setup -24.3 ps SS (core reset into u_halo_n0, across the edge), hold -54.9 ps FF across edges (u_aggr_east links into u_halo_s3 and u_halo_n3); shift hold -30.8 ps SS, -48.0 ps FF. Earlier, top_r2: func setup -116.9 ps SS (-18.0 ps across partition edges, u_halo_n0 into u_sts_cdc), hold -70.4 ps FF across edges (u_aggr_east links into u_halo_s3 and u_halo_n3); shift hold -40.1 ps SS, -57.3 ps FF. On top_r3d (the flow's own chain): func setup -47.6 ps SS (cfg_load into u_halo_n0, across the edge), hold -13.4 ps FF across edges; shift hold -22.0 ps SS, -15.3 ps FF; parasitics item passes | flat_route_r3e, flat_route_r3c, flat_route_r2, flat_route_r3d |
