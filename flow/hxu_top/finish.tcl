@@ -4,7 +4,7 @@
 
 source flow/hxu_top/stage.tcl
 set ::clock_tree_built 1
-read_stage $build/swap.odb $sdc_func $halo_files
+read_stage $build/hold.odb $sdc_func $halo_files
 
 # ----------------------------------------------------------------------
 # Fill and supplies

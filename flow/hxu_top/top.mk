@@ -2,7 +2,7 @@
 # top.mk    Cluster top flow, included by the Makefile
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top check-top-floorplan early-top cts-top grt-top route-top swap-top eco-top \
+.PHONY: synth-top floorplan-top place-top check-top-floorplan early-top cts-top grt-top route-top swap-top hold-top eco-top \
         final-top gds-top signoff-top
 
 TOP       ?= build/hxu_top
@@ -38,6 +38,7 @@ TOP_ROUTE_IN        := flow/hxu_top/route.tcl $(TOP_STAGE_IN)
 TOP_ECO_IN          := flow/hxu_top/eco.tcl flow/hxu_top/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl \
                        $(TOP_STAGE_IN)
 TOP_SWAP_IN         := flow/hxu_top/swap.tcl flow/lib/swap.tcl flow/lib/eco.tcl $(TOP_STAGE_IN)
+TOP_HOLD_IN         := flow/hxu_top/hold.tcl flow/hxu_top/hold_route.tcl flow/lib/eco.tcl $(TOP_STAGE_IN)
 TOP_FINISH_IN       := flow/hxu_top/finish.tcl flow/hxu_top/abutment.tcl flow/hxu_top/supply.tcl $(TOP_STAGE_IN)
 
 $(TOP)/stamps/%: FORCE
@@ -88,7 +89,19 @@ top-eco-passes:
 $(TOP)/swap.odb: $(TOP)/eco.odb $(TOP)/stamps/swap
 	$(call top_stage,swap)
 
-$(TOP)/final/hxu_top.odb: $(TOP)/swap.odb $(TOP)/stamps/finish
+# Delay cells for the hold misses that the swap left, with only the
+# changed nets routed again, one detailed route a session
+HOLD_PASSES ?= 5
+$(TOP)/hold.odb: $(TOP)/swap.odb $(TOP)/stamps/hold
+	$(call top_stage,hold)
+	@for pass in $$(seq 1 $(HOLD_PASSES)); do \
+	  $(TOP_ENV) $(OPENROAD) -no_init -exit flow/hxu_top/hold_route.tcl > $(TOP)/logs/hold_route_$$pass.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/hold_route_$$pass.log; exit 1; }; \
+	  [ -e $(TOP)/hold.continue ] || exit 0; \
+	done; \
+	echo "hold route: no result after $(HOLD_PASSES) passes"; exit 1
+
+$(TOP)/final/hxu_top.odb: $(TOP)/hold.odb $(TOP)/stamps/finish
 	$(call top_stage,finish)
 
 # The partitions' layout comes from their own stream, the register files
@@ -118,6 +131,9 @@ route-top: $(TOP)/route.odb
 
 swap-top: $(TOP)/swap.odb
 	@cat $(TOP)/reports/swap.before_after.txt
+
+hold-top: $(TOP)/hold.odb
+	@cat $(TOP)/reports/hold.before_after.txt
 
 eco-top: $(TOP)/eco.odb
 	@cat $(TOP)/reports/eco.before_after.txt

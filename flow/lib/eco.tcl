@@ -61,24 +61,30 @@ proc scene_slack {scene side} {
 # Hold
 # ----------------------------------------------------------------------
 
-# The resizer can leave endpoints under the hold margin (RSZ-0064), most
-# of them behind input ports. Each gets delay cells in front of its pin, as
-# many as its setup slack at the slow corner allows. Every slack is read
-# before the first insertion, since an edit leaves the found paths stale.
-proc mend_hold_endpoints {cell fast_delay slow_delay hold_margin setup_margin rounds} {
+# Delay cells in front of each endpoint under the hold margin at FF, as
+# many as its setup slack at SS allows over the setup margin, in rounds
+# that each read the cells of the one before. Every slack of a round is
+# read before its first insertion, since an edit leaves the found paths
+# stale. The cells stand at the endpoint's pin, or at its net's driver
+# where at_driver is 1, and are named PREFIX_ROUND_N. Returns the number
+# of cells and the endpoints that the setup margin limited in the last
+# round.
+proc pad_hold_endpoints {cell fast_delay slow_delay hold_margin setup_margin rounds prefix at_driver path_count} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set inserted 0
   set short {}
   for {set round 0} {$round < $rounds} {incr round} {
     set wanted {}
-    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -slack_max $hold_margin] {
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count $path_count \
+        -slack_max $hold_margin] {
       dict set wanted [get_property $path endpoint] \
         [expr {int(ceil(($hold_margin - [get_property $path slack]) / $fast_delay))}]
     }
     set counts {}
     set short {}
     dict for {pin count} $wanted {
-      if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
         lappend short [get_full_name $pin]
         continue
       }
@@ -91,25 +97,43 @@ proc mend_hold_endpoints {cell fast_delay slow_delay hold_margin setup_margin ro
         }
       }
       if {$count > 0} {
-        dict set counts $pin $count
+        dict set counts $pin [list $iterm $count]
       }
     }
 
     set added 0
-    dict for {pin count} $counts {
-      lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
+    dict for {pin entry} $counts {
+      lassign $entry iterm count
+      set site $iterm
+      if {$at_driver} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set site $other
+          }
+        }
+      }
+      lassign [iterm_centre $site] x y
       set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
       for {set i 0} {$i < $count} {incr i} {
-        set buffer eco_hold_${round}_$added
+        set buffer ${prefix}_${round}_$added
         insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer \
           -net_name ${buffer}_net -location $location
         incr added
       }
     }
-    utl::info FLW 423 "hold round $round: $added delay cells, [llength $short] endpoints limited by setup"
+    utl::info FLW 423 "$prefix round $round: [dict size $wanted] endpoints under $hold_margin ps at FF,\
+      $added $cell, [llength $short] endpoints limited by setup"
     incr inserted $added
     if {!$added} { break }
   }
+  return [list $inserted $short]
+}
+
+# The resizer can leave endpoints under the hold margin (RSZ-0064), most
+# of them behind input ports. Each gets delay cells in front of its pin.
+proc mend_hold_endpoints {cell fast_delay slow_delay hold_margin setup_margin rounds} {
+  lassign [pad_hold_endpoints $cell $fast_delay $slow_delay $hold_margin $setup_margin $rounds \
+    eco_hold 0 1000] inserted short
   foreach name $short {
     utl::warn FLW 424 "$name: hold not mended within the setup margin"
   }
@@ -583,6 +607,58 @@ proc write_eco_edit {build before added resized rerouted} {
   write_eco_state $build/eco.state [dict create before $before \
     added [llength $added] resized [llength $resized] rerouted $rerouted \
     round 0 retries 0 pass 0]
+}
+
+# Writes the block and the state for the next route pass of STAGE (eco or
+# hold), leaves BUILD/STAGE.continue as the sign and ends this session
+proc next_pass {state stage} {
+  global build start
+  stage_runtime ${stage}_route_[dict get $state pass] $start
+  dict incr state pass
+  write_db $build/$stage.edit.odb
+  write_eco_state $build/$stage.state $state
+  close [open $build/$stage.continue w]
+  exit 0
+}
+
+# Removes every signal wire, so that the pass routes the whole block from
+# its guides; returns the state with those nets counted as rerouted
+proc remove_every_wire {state} {
+  set removed [destroy_wires [[ord::get_db_block] getNets]]
+  utl::info FLW 426 "this pass routes the whole block afresh: [llength $removed] nets lost their wires"
+  dict set state rerouted [lsort -unique [concat [dict get $state rerouted] $removed]]
+  return $state
+}
+
+# One detailed route. Where it stops on pins without an access point
+# (DRT-1231), their nets lose their wires and the next pass of STAGE, in
+# a new session, routes again, up to max_retries times; otherwise returns
+proc route_or_next_pass {state stage report last_iteration max_retries} {
+  set blocked [route_once $report $last_iteration]
+  if {![llength $blocked]} {
+    return
+  }
+  if {[dict get $state retries] >= $max_retries} {
+    utl::error FLW 419 "detailed route still finds pins without access after $max_retries retries"
+  }
+  set names [destroy_wires $blocked]
+  utl::warn FLW 418 "no access point on [llength $names] nets, routing again: [join $names { }]"
+  dict incr state retries
+  dict set state rerouted [lsort -unique [concat [dict get $state rerouted] $names]]
+  next_pass $state $stage
+}
+
+# Extracts the routed block into BUILD/STAGE.spef, reads it back at both
+# corners, writes the stage's reports and returns its setup and hold
+proc report_routed_stage {build reports stage} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage.spef
+  }
+  write_stage_reports $reports $stage
+  return [dict create setup [scene_slack slow max] hold [scene_slack fast min]]
 }
 
 # Opens a before-and-after table with its timing rows, for the caller's

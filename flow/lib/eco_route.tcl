@@ -73,35 +73,12 @@ if {$round == 0} {
   utl::info FLW 425 "pass $pass: DRC round $round"
 }
 
-# Writes the block for the next pass and ends this session
-proc next_pass {state} {
-  global build start
-  stage_runtime eco_route_[dict get $state pass] $start
-  dict incr state pass
-  write_db $build/eco.edit.odb
-  write_eco_state $build/eco.state $state
-  close [open $build/eco.continue w]
-  exit 0
-}
-
 set last_iteration $eco_route_last_iteration
 if {$round == 0 && $eco_full_route_last_iteration ne ""} {
-  set removed [destroy_wires [[ord::get_db_block] getNets]]
-  utl::info FLW 426 "first pass routes the whole block afresh: [llength $removed] nets lost their wires"
-  dict set state rerouted [lsort -unique [concat [dict get $state rerouted] $removed]]
+  set state [remove_every_wire $state]
   set last_iteration $eco_full_route_last_iteration
 }
-set blocked [route_once $report $last_iteration]
-if {[llength $blocked]} {
-  if {[dict get $state retries] >= $eco_access_retries} {
-    utl::error FLW 419 "detailed route still finds pins without access after $eco_access_retries retries"
-  }
-  set names [destroy_wires $blocked]
-  utl::warn FLW 418 "no access point on [llength $names] nets, routing again: [join $names { }]"
-  dict incr state retries
-  dict set state rerouted [lsort -unique [concat [dict get $state rerouted] $names]]
-  next_pass $state
-}
+route_or_next_pass $state eco $report $last_iteration $eco_access_retries
 
 set violations [read_drc_report $report]
 if {[llength $violations] && $round < $eco_drc_rounds} {
@@ -109,7 +86,7 @@ if {[llength $violations] && $round < $eco_drc_rounds} {
   set names [destroy_wires [violation_nets $violations]]
   dict incr state round
   dict set state rerouted [lsort -unique [concat [dict get $state rerouted] $names]]
-  next_pass $state
+  next_pass $state eco
 }
 
 check_antennas -report_file $reports/eco.antennas.txt
@@ -123,16 +100,9 @@ write_db $build/eco.odb
 # Reports
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
-}
-
-write_stage_reports $reports eco
+set after [report_routed_stage $build $reports eco]
+dict set after drc [llength $violations]
 set before [dict get $state before]
-set after [dict create setup [scene_slack slow max] hold [scene_slack fast min] \
-  drc [llength $violations]]
 
 set handle [open_before_after $reports/eco.before_after.txt $before $after]
 puts $handle [format "%-20s %10d %10d" drc_violations [dict get $before drc] [dict get $after drc]]
