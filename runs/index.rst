@@ -230,4 +230,8 @@ top_r6_hold                  hxu_top  probe        -        -         -33.1     
 top_signoff_r6_partial       hxu_top  sign-off     -        -         -34.4      -        -     -            Top r6: the top of the mended commit handshake
 hold_trial1                  hxu_top  ECO trial    -        -         -          -        -     -            Top r6: the top of the mended commit handshake
 hold_trial2                  hxu_top  ECO trial    -        -         -          -        -     -            Top r6: the top of the mended commit handshake
+top_signoff_r6               hxu_top  sign-off     -        -         -34.4      -        -     -            Top r6: the top of the mended commit handshake
+hold_stage_first             hxu_top  hold edit    -        -         -          -        -     -            Top r6h: slew repair and hold pads on the swapped top
+top_r6h                      hxu_top  hold edit    +10.1    0.0       -33.1      -        -     -            Top r6h: slew repair and hold pads on the swapped top
+top_r6h_route                hxu_top  hold route   -        -         -          -        -     -            Top r6h: slew repair and hold pads on the swapped top
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -172,13 +172,49 @@ Two scratch sessions on ``swap.odb``, not flow stages and not committed:
   the ECO stage does (``absorb_into_regions 2.0``, ``detailed_placement
   -max_displacement {80 70}``), moved at most 4.1 um. The session then ran
   on one thread for over an hour without reaching the detailed route and
-  was stopped with no result; where the time went is not known.
+  was stopped with no result. Its incremental global route ran without
+  ``-allow_congestion``; record "Top r6h: slew repair and hold pads on
+  the swapped top" gives the likely cause, which was not measured here.
 
-8. Not run
+8. Whole sign-off, stopped (top_signoff_r6)
+===========================================
+
+``signoff run signoff/hxu_top.toml -D top=DIR --out DIR --record -j 10``
+on a copy of top_r6's finished top and synthesis, outside the build. The
+run was stopped, with the build, when its machine was shut down, before
+routing and levels had ended, so it gave no verdict, its report was lost
+and ``runs/signoff.csv`` was not written. The results below are those
+that the run printed as each check ended.
+
+=========== ======== ======================================================
+Check       Result   Figures
+=========== ======== ======================================================
+21 checks   PASS     lock, design, bench, coverage, size, structure, equiv,
+                     rtl, placement, gatesim, mutants (the listed survivor
+                     u_sts_cdc.reset_n stuck at 1), grid, crossings,
+                     macros, parasitics, corners, power, exceptions,
+                     constrained, sdc, ir
+3 checks    N/A      rebuilt, frozen, antenna
+slack       OPEN     25 of 30 items, as in top_signoff_r6_partial: hold
+                     -34.4 ps at FF in both modes (889 endpoints), -6.0 ps
+                     at TT (16 endpoints), shift hold -7.0 ps at SS
+electrical  OPEN     6 of 13 items, as in top_signoff_r6_partial: slew over
+                     320 ps on 75 pins at SS, 29 at TT, 27 at FF, worst
+                     scan_out[0] at 642.7 ps; port_buffers
+clocks      OPEN     12 of 16 items; the open items were not read
+drc         FAIL     3 of 4 items: the deck, on 375 of the die's 1,872
+                     windows, found nothing under the pending row
+                     hxu_top:drc, whose markers were those of top_r3e, and
+                     the check asked for the row to be removed
+lvs         FAIL     7 of 8 items; the failing item was not read
+routing     -        not ended
+levels      -        not ended
+=========== ======== ======================================================
+
+9. Not run
 ==========
 
-- The top's whole sign-off, flat timing of the routed netlists in both
-  modes, the top's scan flush, its physical check and the port-buffer
-  check.
+- Flat timing of the routed netlists in both modes, the top's scan
+  flush, its physical check and the port-buffer check.
 - No flow stage mends the hold misses above; the top of this RTL is not
   signed off.

@@ -46,11 +46,21 @@ shift-mode SDC reads no unconstrained endpoint (flat_place_r6_shift;
 views, record "Top r6: the top of the mended commit handshake") reaches
 GDS with no route violation: setup +4.5 ps at SS (met) and hold -34.4 ps
 at FF (open, 889 endpoints at the pins of u_halo_n3 and u_halo_s3, whose
-clock pins stand 39 to 57 ps after the other partitions'). A partial
-sign-off of it (top_signoff_r6_partial) passes crossings and leaves slack
-(that hold, -6.0 ps at TT, shift hold -7.0 ps at SS from `test_mode`) and
-electrical open; its whole sign-off has not run, and no flow stage mends
-the hold misses yet. top_r5, on the
+clock pins stand 39 to 57 ps after the other partitions'). Its whole
+sign-off (top_signoff_r6) was stopped with its machine before routing and
+levels had ended, so it has no verdict: 21 checks passed; drc found
+nothing under the pending row of top_r3e's markers and failed for that
+stale row, which is removed; lvs failed on an item that was not read; slack
+(that hold, -6.0 ps at TT, shift hold -7.0 ps at SS from `test_mode`),
+electrical (75 slew pins at SS) and clocks were open. The flow's new hold
+stage (`make hold-top`, record "Top r6h: slew repair and hold pads on the
+swapped top") repairs those slews and puts delay cells in front of the
+missed pins, next to their drivers; on top_r6 it placed 792 of them for
+883 endpoints, but its detailed route, then incremental, stopped four
+times out of four on a pin without an access point, so it now routes the
+whole top from the edit's guides. That form has not run yet, and no top
+of this flow has been built: the build of top_r6 was lost with its
+machine, and `make gds-top` builds the top again from synthesis. top_r5, on the
 RTL before this one, was stopped in its ECO route. The top route stage
 now ends after its first iteration, since the ECO stage routes the whole
 top again.
@@ -151,7 +161,9 @@ entry that their record gives. reset_status_bench ran the bench
 of commit 2365d94, and reset_status_head the same bench with the
 `hxu_cfg_cdc` of commit c65872d, and function_r36 ran on commit 2365d94's
 tree. top_r6 (synthesis to GDS), top_r6_hold, top_signoff_r6_partial,
-hold_trial1 and hold_trial2 build
+top_signoff_r6, hold_trial1, hold_trial2, and the hold stage's runs
+hold_stage_first and top_r6h (in earlier forms of that stage, before its
+commit) build
 the RTL of commit 2365d94 with the flow of commit f6eb1c8, unchanged in
 it, and flat_place_r6_shift ran on commit 7ac6a54.
 The macro Liberty
@@ -177,7 +189,7 @@ view is typical only, so every figure that rests on it is an estimate.
 | Partition sign-off, first whole run | SIGNOFF PASS | every check passes but electrical (17 pins over 320 ps slew at SS); setup +6.9 ps, hold +1.4 ps, 75.96 mW | halo_signoff_final |
 | Partition sign-off, rebuild halo_r32 | SIGNOFF PASS | OPEN: the same 26 checks pass and electrical is open (same 2 pins); setup +8.6 ps SS, hold +1.5 ps FF, 75.98 mW | halo_signoff_r32_swapfix |
 | Partition sign-off, rebuild halo_r31 | SIGNOFF PASS | OPEN: 26 checks pass, slack (setup +8.6 ps SS, hold +1.5 ps FF), routing, lvs, drc, ir (0.37%) and clocks among them; open: electrical (2 pins of one net over 320 ps at SS, worst 344.2 ps); 75.98 mW | halo_signoff_r31_margin |
-| Top sign-off, whole run | SIGNOFF PASS | not run on top_r6; its partial run passes crossings, slack open (hold -34.4 ps FF, -6.0 ps TT, shift hold -7.0 ps SS), electrical open (75 slew pins at SS, port_buffers), clocks/sdc/constrained/exceptions without result (top_signoff_r6_partial). Last whole run: OPEN on top_r3e (supply straps and bump mesh after routing): 22 pass, ir among them; open routing (55, 15 shorts), drc (2 markers), lvs (7 shorts), slack (setup -20.1 ps SS, input hold -8.8 ps FF, shift hold -65.6 ps SS), clocks, electrical, levels. Before it, top_r3d: FAIL, 21 pass, ir 10.85%/9.74% with the partitions' 625.68 mW counted, setup -10.7 ps SS. Earlier, top_r3c_noeco (without the ECO stage): 20 pass, ir 1.15%/1.27% on 17.66 mW with the partitions unmatched, hold -43.5 ps FF | top_signoff_r6_partial, top_signoff_r3e, top_signoff_r3d, top_signoff_r3c_noeco |
+| Top sign-off, whole run | SIGNOFF PASS | no verdict on top_r6: the run was stopped with its machine before routing and levels ended; 21 checks passed, drc failed only on its stale pending row (now removed), lvs failed on an item not read, slack open (hold -34.4 ps FF, -6.0 ps TT, shift hold -7.0 ps SS), electrical open (75 slew pins at SS, port_buffers), clocks open (12 of 16) (top_signoff_r6, top_signoff_r6_partial). Last whole run: OPEN on top_r3e (supply straps and bump mesh after routing): 22 pass, ir among them; open routing (55, 15 shorts), drc (2 markers), lvs (7 shorts), slack (setup -20.1 ps SS, input hold -8.8 ps FF, shift hold -65.6 ps SS), clocks, electrical, levels. Before it, top_r3d: FAIL, 21 pass, ir 10.85%/9.74% with the partitions' 625.68 mW counted, setup -10.7 ps SS. Earlier, top_r3c_noeco (without the ECO stage): 20 pass, ir 1.15%/1.27% on 17.66 mW with the partitions unmatched, hold -43.5 ps FF | top_signoff_r6, top_signoff_r6_partial, top_signoff_r3e, top_signoff_r3d, top_signoff_r3c_noeco |
 | Static IR drop, top | 1.5% a rail (2% with the partition's 0.5%) | 1.28% VDD, 1.22% VSS at 625.68 mW with the bump map's 12 um pads; 10.85% and 9.74% on top_r3d's floorplan grid | top_signoff_r3e, top_signoff_r3d |
 | Top clock tree | partition pins 0.20 ns, registers balanced | open: top_r6 (RTL of commit 2365d94) pins 431.9 to 436.1 ps at SS after the tree, 454.1 to 473.9 ps at global route and 469.5 to 526.3 ps on the finished top (u_halo_n3 and u_halo_s3 latest), 4,571 hold buffers, setup +12.9 ps, hold +9.7 ps FF after the tree. Earlier: pins 414.1 to 419.8 ps (estimate), 428.0 to 434.7 ps (global route) and 450.0 to 470.4 ps at SS on the finished top, over the plan; port registers within 5.3 ps of their mean at SS (read without wires); setup +11.5 ps, hold +9.1 ps FF after the tree. On the fixed views: pins 431.3 to 436.3 ps (estimate), setup +11.5 ps, hold +9.1 ps FF and +10.9 ps SS after the tree. Finished top of top_r3c_noeco: pins 435.6 to 455.2 ps at SS, port registers within 6.4 ps of their mean. Finished top of top_r3d: pins 444.1 to 459.8 ps at SS, port registers within 8.2 ps of their own mean at SS and 8.7 ps at FF; sign-off's port skew against the mean of all the clock's registers 70.3 ps at FF | top_cts_slewlimit, top_grt_allow, top_r2_eco_full, physical_top_r2, top_r3_cts, physical_top_r3c, physical_top_r3d, top_signoff_r3d, top_r6_cts, top_r6_final |
 | Top global route | no overflow | open: top_r6 -296.6 ps SS before and -150.8 ps after the repair (east arbiter), hold -28.0 ps FF, 70 overflowed edges left to the detailed router. Earlier: slew and setup repair only: before it -119.7 ps SS, after it and the incremental route -1,020.0 ps; the same database routed afresh -17.2 ps SS, hold -17.0 ps FF, 0 overflow (the stage now routes afresh after the repair). On the fixed views, with slews repaired 15% below the limit: -145.0 ps before and -164.6 ps after the repair (east arbiter), hold -20.2 ps FF, 52 overflowed edges; on the views of halo_r32_swapfix -235.5 ps before and -81.5 ps after it (core reset to the far partitions), TNS -0.23 ns, hold -17.3 ps FF, 55 overflowed edges | top_r2_grt_nohold, top_r2_grt_fresh, top_r3_grt, top_r3c_grt, top_r6_grt |
@@ -224,7 +236,7 @@ databases. Other targets:
 | `make cts-halo`, `route-halo`, `eco-halo`, `swap-halo`, `mend-halo`, `final-halo`, `gds-halo` | Partition clock tree, routing, ECO on the routed block (slew, clock, setup and hold repair, then a whole reroute and DRC rounds, one session each), threshold-voltage swaps, slew mends with stronger drivers and their nets routed again, GDS |
 | `make abstract-halo`, `abstract-halo-place`, `abstract-halo-grt` | Partition LEF and Liberty, routed, placed or globally routed |
 | `make synth-top`, `floorplan-top`, `place-top` | Top through placement, on the placed partition's views (`HALO_EARLY_VIEWS`) |
-| `make cts-top`, `grt-top`, `route-top`, `eco-top`, `swap-top`, `final-top`, `gds-top` | Top clock tree, routing, ECO on the routed top (slew, setup and hold repair, its routes one session each, none where nothing misses), threshold-voltage swaps, GDS with the partitions' GDS, on the routed partition's views (`HALO_VIEWS`) |
+| `make cts-top`, `grt-top`, `route-top`, `eco-top`, `swap-top`, `hold-top`, `final-top`, `gds-top` | Top clock tree, routing, ECO on the routed top (slew, setup and hold repair, its routes one session each, none where nothing misses), threshold-voltage swaps, slew repair and hold pads on the swapped top, its changed nets routed again globally and the whole top in detail (one detailed route a session), GDS with the partitions' GDS, on the routed partition's views (`HALO_VIEWS`) |
 | `make signoff` | Every level to GDS, `signoff run` on each, then the own checks below |
 | `make check-halo-placed`, `check-halo-floorplan`, `check-top-floorplan` | Placed-database gate and floorplan checks |
 | `make check-physical-halo`, `check-physical-top` | SLVT share, port-register skew and insertion, top channels and keep-out |
@@ -261,13 +273,14 @@ report, a review finding or a failing test, named in its commit.
 
 See `signoff/pending` for every miss with its figure. Beside it:
 
-- The top of this RTL (top_r6) is routed and finished but misses hold
-  (-34.4 ps at FF at u_halo_n3 and u_halo_s3, shift hold -7.0 ps at SS);
-  no flow stage mends it yet, its whole sign-off has not run, and flat
-  timing of routed netlists, the top's
-  scan flush, its physical check and the port-buffer check have not been
-  run on it or under the new shift-mode SDC. `signoff/pending` still gives
-  the misses of top_signoff_r3e.
+- The top of this RTL (top_r6) was routed and finished but misses hold
+  (-34.4 ps at FF at u_halo_n3 and u_halo_s3, shift hold -7.0 ps at SS).
+  The hold stage that pads those pins has not completed a run, the top's
+  whole sign-off of top_r6 has no verdict (stopped with its machine), and
+  flat timing of routed netlists, the top's scan flush, its physical
+  check and the port-buffer check have not been run on it or under the
+  new shift-mode SDC. `signoff/pending` gives top_r6's figures where its
+  runs gave them and top_signoff_r3e's elsewhere.
 - The partition's hold slack is +0.35 ps at FF in its sign-off
   (halo_signoff_r35), on the `rst_core_n` input, and flat timing has not
   been run on it.
