@@ -234,4 +234,5 @@ top_signoff_r6               hxu_top  sign-off     -        -         -34.4     
 hold_stage_first             hxu_top  hold edit    -        -         -          -        -     -            Top r6h: slew repair and hold pads on the swapped top
 top_r6h                      hxu_top  hold edit    +10.1    0.0       -33.1      -        -     -            Top r6h: slew repair and hold pads on the swapped top
 top_r6h_route                hxu_top  hold route   -        -         -          -        -     -            Top r6h: slew repair and hold pads on the swapped top
+halo_r35_rebuild             hxu_halo ECO edit     -24.4    -75.4     -2.5       -        2     50.9% util   Partition rebuild from the committed flow
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

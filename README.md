@@ -60,7 +60,10 @@ missed pins, next to their drivers; on top_r6 it placed 792 of them for
 times out of four on a pin without an access point, so it now routes the
 whole top from the edit's guides. That form has not run yet, and no top
 of this flow has been built: the build of top_r6 was lost with its
-machine, and `make gds-top` builds the top again from synthesis. top_r5, on the
+machine, and `make gds-top` builds the top again from synthesis. The
+partition's rebuild from the committed flow (halo_r35_rebuild, record
+"Partition rebuild from the committed flow") matched halo_r35 through
+its ECO edit and had not finished its ECO route when this was written. top_r5, on the
 RTL before this one, was stopped in its ECO route. The top route stage
 now ends after its first iteration, since the ECO stage routes the whole
 top again.
@@ -165,7 +168,8 @@ top_signoff_r6, hold_trial1, hold_trial2, and the hold stage's runs
 hold_stage_first and top_r6h (in earlier forms of that stage, before its
 commit) build
 the RTL of commit 2365d94 with the flow of commit f6eb1c8, unchanged in
-it, and flat_place_r6_shift ran on commit 7ac6a54.
+it, and flat_place_r6_shift ran on commit 7ac6a54. halo_r35_rebuild
+ran the flow of commit 6b429b6.
 The macro Liberty
 view is typical only, so every figure that rests on it is an estimate.
 
