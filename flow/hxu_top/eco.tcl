@@ -40,7 +40,26 @@ set eco_clock_slew 65.0
 # mode, and in shift mode sign-off read hold -65.6 ps at SS and -18.6 ps
 # at TT there (run top_signoff_r3e). Two cells of about 70 ps at SS each
 # leave 0.13 ns of the functional mode's 0.27 ns under its max delay.
-set shift_hold_pads {u_core_reset_sync.meta_q_reg/D 2}
+# test_mode reaches the core reset register through the bypass gate in
+# front of its D pin, where shift-mode sign-off read hold -7.0 ps at SS on
+# top_r6 (run top_signoff_r6_partial); one cell leaves that register's
+# functional path from the synchroniser well inside the cycle.
+set shift_hold_pads {u_core_reset_sync.meta_q_reg/D 2 core_reset_n_reg/D 1}
+
+# Hold margin at FF on the clock pins of the east column's partitions, on
+# top of the SDC's 8 ps. On every routed top so far their pins came later
+# after the whole route than the edit had read: on top_r6 the edit's
+# repair read hold -7.7 ps at FF on its fresh global route and the routed
+# top -40.3 ps, at the pins of u_halo_n3 and u_halo_s3, whose clock pins
+# stood at 526.3 ps at SS against 469.5 to 487.6 ps for the other six
+# (record "Top r6: the top of the mended commit handshake"); top_r2 and
+# top_r3 missed hold at the same pins after routing. The margin stands
+# only for this session's repair, as clock uncertainty on those pins.
+# A pin's uncertainty replaces its clock's, so the SDC's own hold
+# uncertainty is counted in.
+set late_clock_pins       {u_halo_n3/clk_core u_halo_s3/clk_core}
+set late_clock_hold_extra 40.0
+set sdc_hold_uncertainty  8.0
 
 # Delay cell of those pads and of the hold misses that the resizer
 # leaves, with its delay at FF and SS, as the partition's input pads
@@ -145,8 +164,14 @@ repair_design_with_test_inputs $test_inputs $eco_slew_margin
 upsize_clock_drivers $eco_clock_slew 3
 set setup_margin $eco_setup_margin
 set hold_margin $eco_hold_margin
+set late_pins [get_pins $late_clock_pins]
+if {[llength $late_pins] != [llength $late_clock_pins]} {
+  utl::error FLW 477 "late partition clock pins not found: $late_clock_pins"
+}
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $late_clock_hold_extra}] $late_pins
 repair_setup_and_hold
 mend_hold_endpoints $hold_pad_cell {*}$hold_pad_delays $hold_margin $setup_margin 3
+unset_clock_uncertainty -hold $late_pins
 repair_design_with_test_inputs $test_inputs $eco_slew_margin
 
 # New cells join the placement region they stand in or beside, since the

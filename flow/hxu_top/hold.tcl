@@ -11,7 +11,11 @@
 # 792 such cells found no free site (run hold_trial1). Only the nets that
 # the pads and the legaliser changed are routed again globally, with the
 # overflow of the top's global route allowed; hold_route.tcl then routes
-# the whole top in detail from those guides.
+# the whole top in detail from those guides. The ECO stage now repairs
+# hold at those two partitions' pins with a margin for their lateness;
+# where the swapped top meets hold and every slew limit, this stage adds
+# nothing and routes nothing. The shift-mode pad at the core reset
+# register is the ECO stage's too.
 #
 # The same session repairs the slews that the routed top still misses
 # first: sign-off read Liberty's 320 ps missed on 75 pins at SS on top_r6,
@@ -48,14 +52,6 @@ set small_pad_delays {10.0 25.0}
 # Rounds of finding misses and padding them; each round reads the pads of
 # the one before with no wire, so a later round adds what that left
 set pad_rounds 3
-
-# Delay cells ahead of data pins that only the shift mode times for hold,
-# which this session's functional SDC leaves out. test_mode reaches the
-# core reset register through the bypass gate in front of its D pin, and
-# in shift mode sign-off read hold -7.0 ps at SS there on top_r6
-# (run top_signoff_r6_partial). One cell of about 70 ps at SS leaves that
-# register's functional path from the synchroniser well inside the cycle.
-set shift_hold_pads {core_reset_n_reg/D 1}
 
 # Slew target in percent below Liberty's limit, as the ECO stage's, and
 # the test inputs, whose case analysis the repair lifts
@@ -99,7 +95,23 @@ proc slew_miss_count {test_inputs} {
   return $count
 }
 set before_slews [slew_miss_count $test_inputs]
+file delete -force $build/hold.odb $build/hold.continue $build/hold.edit.odb $build/hold.state
 step_done read
+
+# Where the swapped top meets hold at both corners and every slew limit,
+# it is the stage's result: no cell is added and no wire is routed again,
+# which saves the whole detailed route (about 3.4 hours at 14 threads)
+if {[lindex [dict get $before hold] 0] >= 0 && $before_hold_slow >= 0 && !$before_slews} {
+  utl::info FLW 476 "hold met at FF and SS and no slew miss on the swapped top: no edit"
+  write_db $build/hold.odb
+  write_stage_reports $reports hold
+  set handle [open_before_after $reports/hold.before_after.txt $before $before]
+  puts $handle [format "%-20s %10d %10d" slew_misses $before_slews $before_slews]
+  puts $handle [format "%-20s %10s %10d" cells_added - 0]
+  close $handle
+  stage_runtime hold_edit $start
+  exit 0
+}
 
 # ----------------------------------------------------------------------
 # Pads
@@ -119,22 +131,10 @@ lassign [pad_hold_endpoints $hold_pad_cell {*}$hold_pad_delays $pad_hold_target 
 lassign [pad_hold_endpoints $small_pad_cell {*}$small_pad_delays $pad_hold_target \
   $pad_setup_guard $pad_rounds hold_small_pad 1 5000] small_pads short
 incr pads $small_pads
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-set shift_pads 0
-foreach {name count} $shift_hold_pads {
-  set pin [get_pins $name]
-  lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $hold_pad_cell -load_pins $pin -buffer_name shift_hold_pad_$shift_pads \
-      -net_name shift_hold_pad_${shift_pads}_net \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-    incr shift_pads
-  }
-}
 foreach name $short {
   utl::warn FLW 463 "$name: hold not mended within the setup guard"
 }
-utl::info FLW 464 "$pads hold pads, $shift_pads shift-mode pads, [llength $short] endpoints limited by setup"
+utl::info FLW 464 "$pads hold pads, [llength $short] endpoints limited by setup"
 step_done pads
 
 lassign [changed_insts $snapshot] added resized
@@ -165,11 +165,10 @@ step_done global_route
 
 # The detailed routes run in sessions of their own (hold_route.tcl), as
 # the ECO stage's do
-file delete -force $build/hold.odb $build/hold.continue
 write_db $build/hold.edit.odb
 write_eco_state $build/hold.state [dict create before $before before_hold_slow $before_hold_slow \
   before_slews $before_slews slew_added [llength $slew_added] slew_resized [llength $slew_resized] \
   added [llength $added] resized [llength $resized] rerouted $rerouted round 0 retries 0 pass 0 \
-  pads $pads shift_pads $shift_pads short [llength $short] legalised $legalised]
+  pads $pads short [llength $short] legalised $legalised]
 step_done write
 stage_runtime hold_edit $start

@@ -63,8 +63,8 @@ set after_slews [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts $handle [format "%-20s %10d %10d" slew_misses [dict get $state before_slews] $after_slews]
 puts $handle [format "%-20s %10s %10d" drc_violations - [llength $violations]]
-foreach key {slew_added slew_resized pads shift_pads short added resized} label {slew_cells_added \
-    slew_cells_resized hold_pads shift_hold_pads limited_by_setup cells_added cells_resized} {
+foreach key {slew_added slew_resized pads short added resized} label {slew_cells_added \
+    slew_cells_resized hold_pads limited_by_setup cells_added cells_resized} {
   puts $handle [format "%-20s %10s %10d" $label - [dict get $state $key]]
 }
 puts $handle [format "%-20s %10s %10d" nets_rerouted - [llength [dict get $state rerouted]]]

@@ -89,11 +89,16 @@ top-eco-passes:
 $(TOP)/swap.odb: $(TOP)/eco.odb $(TOP)/stamps/swap
 	$(call top_stage,swap)
 
-# Delay cells for the hold misses that the swap left, with only the
-# changed nets routed again, one detailed route a session
+# Slew repair and delay cells for the hold misses that the swap left,
+# then detailed routes of the whole top, one a session. Where the swapped
+# top misses neither hold nor a slew limit the edit writes hold.odb itself.
 HOLD_PASSES ?= 5
 $(TOP)/hold.odb: $(TOP)/swap.odb $(TOP)/stamps/hold
 	$(call top_stage,hold)
+	@if [ ! -e $(TOP)/hold.odb ]; then $(MAKE) --no-print-directory top-hold-passes; fi
+
+.PHONY: top-hold-passes
+top-hold-passes:
 	@for pass in $$(seq 1 $(HOLD_PASSES)); do \
 	  $(TOP_ENV) $(OPENROAD) -no_init -exit flow/hxu_top/hold_route.tcl > $(TOP)/logs/hold_route_$$pass.log 2>&1 \
 	    || { tail -20 $(TOP)/logs/hold_route_$$pass.log; exit 1; }; \
