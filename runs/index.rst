@@ -13,6 +13,76 @@ dash marks a figure that the stage does not give. The area of a sign-off
 run is its cell area in um2. ``runs/signoff.csv`` holds the main figures of
 each whole sign-off run, written by ``signoff run --record``.
 
+Commits
+=======
+
+The mutant and coverage figures come from commit 441e343 and were
+confirmed by halo_signoff_final, which also gave the bench figures. The
+partition runs halo_r27_* were built with the RTL of commit a9190a1 and
+the flow of commits a9190a1 (through the ECO stage) and 3496077 (swap
+stage), and halo_signoff_final ran on commit 3496077. The top runs
+top_cts_split and top_grt_split come from commit c3e8b96, on the views of
+the partition's global route (halo_r29, flow of commit 148ec73);
+top_place_regions, scan_flush_place and flat_place come from commits
+e1c2421 and 7569e5d. The partition run halo_r30 was built through its
+route by the flow of commit ba8587e, and halo_noeco and halo_signoff_noeco
+finished and judged it on commit 4784dea. The top runs top_cts_slewlimit
+and top_grt_allow come from commit 4784dea (SDC of commit 4ce4f5f), on the
+views of halo_r30's global route; top_route_first, top_finish_first and
+flat_route_first from commit b58e937, the top's GDS with the partition GDS
+of halo_noeco. The rebuild runs halo_r31_* come from commit f0e5a4b, but
+the stage of halo_r31_swap that made the GDS and halo_signoff_r31_swap
+from commit b0a4f92 (its slew swaps), top_r2_place and top_r2_cts from
+commit 1838596, and top_r2_grt_nohold and later top runs from commit
+9a7d38f. The partition's halo_swap_margin (its swap stage and GDS) and
+halo_signoff_r31_margin come from commit de696fa; the top's
+top_r2_eco_full (ECO stage on the route of top_r2, read with the views of
+halo_swap_margin) from commit 4a8a903, and its finish, GDS,
+top_signoff_r2, flat_route_r2 and scan_flush_r2 from the same build. The
+partition's rebuild halo_r32, halo_signoff_r32 and physical_halo_r32 come
+from commit 5e76ac0 (its views from commit 975dda2), halo_r32_swapfix and
+halo_signoff_r32_swapfix from commit 86ffee3, and the top's top_r3 runs
+from commit 975dda2. The top runs top_r3c_grt, top_r3c_route,
+top_r3c_noeco, flat_route_r3c, scan_flush_r3c and physical_top_r3c come
+from commit a373513, with the partition of halo_r32_swapfix, and
+top_signoff_r3c_noeco from commit 6b3ef0a. The runs of top_r3d (ECO route,
+swap, finish), top_signoff_r3d, flat_route_r3d, scan_flush_r3d and
+physical_top_r3d come from commit 612b9c6 (the ECO edit from commit
+a373513), and halo_signoff_r32_dates from commit 509ad32. The runs of
+top_r3e (finish and GDS on top_r3d's routed database), top_signoff_r3e,
+flat_route_r3e, physical_top_r3e and scan_flush_r3e come from commit
+7829cbd. The partition's halo_r33 (mend stage, finish, GDS and views),
+halo_signoff_r33 and physical_halo_r33 come from commit ac47f4a,
+port_buffers_r3e from commit 446319b, and the top's top_r3f (ECO edit,
+global route, detailed route, swap and finish) from commit b771252. On the
+RTL of commit 43d2261: reset_commit_head ran that commit's bench on the
+earlier RTL, and reset_commit_bench, function_r34 and commit_order come
+from commit 43d2261 itself; shift_gate_head read the shift-mode SDC of
+commit f415e6b, and shift_gate_halo and early_r34 that of commit d2fb6d4;
+token_bench comes from commit c494726. The partition rebuild halo_r34 runs
+the flow and RTL of commit f415e6b, and the trial top top_r4_trial the RTL
+of commit 43d2261 with the flow of commit f415e6b. halo_r34's ECO, swap,
+mend, finish and views ran on commit 499af9b; top_shift_probe and
+early_r35 on the working tree that became commit d913ded (its shift-mode
+SDC, before a comment was reworded); halo_signoff_r34,
+scan_flush_halo_r34, physical_halo_r34 and top_r4 on commit d913ded.
+halo_r35 (mend stage, finish, GDS and views), halo_signoff_r35,
+scan_flush_halo_r35, physical_halo_r35 and top_r5 come from commit
+f6eb1c8. early_r35_draft and crossing_trial_r35 ran on the working tree
+that became commit d913ded, with the draft SDC and sign-off entry that
+their record gives. reset_status_bench ran the bench of commit 2365d94,
+and reset_status_head the same bench with the ``hxu_cfg_cdc`` of commit
+c65872d, and function_r36 ran on commit 2365d94's tree. top_r6 (synthesis
+to GDS), top_r6_hold, top_signoff_r6_partial, top_signoff_r6, hold_trial1,
+hold_trial2, and the hold stage's runs hold_stage_first and top_r6h (in
+earlier forms of that stage, before its commit) build the RTL of commit
+2365d94 with the flow of commit f6eb1c8, unchanged in it, and
+flat_place_r6_shift ran on commit 7ac6a54. halo_r35_rebuild ran the flow
+of commit 6b429b6.
+
+Run table
+=========
+
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================
 Run                          Level    Stage        WNS ps   TNS ps    Hold ps    Overflow DRC   Area um2     Record
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================
