@@ -55,11 +55,13 @@ set shift_hold_pads {u_core_reset_sync.meta_q_reg/D 2 core_reset_n_reg/D 1}
 # (record "Top r6: the top of the mended commit handshake"); top_r2 and
 # top_r3 missed hold at the same pins after routing. The margin stands
 # only for this session's repair, as clock uncertainty on those pins.
-# A pin's uncertainty replaces its clock's, so the SDC's own hold
-# uncertainty is counted in.
+# A pin's uncertainty replaces its clock's for both checks (probe
+# pin_uncertainty: with -hold alone on the pin, setup at its inputs read
+# 30 ps better), so the SDC's own figures are set on the pins again.
 set late_clock_pins       {u_halo_n3/clk_core u_halo_s3/clk_core}
 set late_clock_hold_extra 40.0
 set sdc_hold_uncertainty  8.0
+set sdc_setup_uncertainty 30.0
 
 # Delay cell of those pads and of the hold misses that the resizer
 # leaves, with its delay at FF and SS, as the partition's input pads
@@ -169,9 +171,11 @@ if {[llength $late_pins] != [llength $late_clock_pins]} {
   utl::error FLW 477 "late partition clock pins not found: $late_clock_pins"
 }
 set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $late_clock_hold_extra}] $late_pins
+set_clock_uncertainty -setup $sdc_setup_uncertainty $late_pins
 repair_setup_and_hold
 mend_hold_endpoints $hold_pad_cell {*}$hold_pad_delays $hold_margin $setup_margin 3
 unset_clock_uncertainty -hold $late_pins
+unset_clock_uncertainty -setup $late_pins
 repair_design_with_test_inputs $test_inputs $eco_slew_margin
 
 # New cells join the placement region they stand in or beside, since the
