@@ -78,7 +78,9 @@ hold_trial2, and the hold stage's runs hold_stage_first and top_r6h (in
 earlier forms of that stage, before its commit) build the RTL of commit
 2365d94 with the flow of commit f6eb1c8, unchanged in it, and
 flat_place_r6_shift ran on commit 7ac6a54. halo_r35_rebuild ran the flow
-of commit 6b429b6.
+of commit 6b429b6. halo_r36 ran the flow of commit 921ebf1 through its
+first ECO route and DRC rounds, and that of commit 806df53 from its
+second ECO edit to the mend stage.
 
 Run table
 =========
@@ -305,4 +307,9 @@ hold_stage_first             hxu_top  hold edit    -        -         -         
 top_r6h                      hxu_top  hold edit    +10.1    0.0       -33.1      -        -     -            Top r6h: slew repair and hold pads on the swapped top
 top_r6h_route                hxu_top  hold route   -        -         -          -        -     -            Top r6h: slew repair and hold pads on the swapped top
 halo_r35_rebuild             hxu_halo ECO edit     -24.4    -75.4     -2.5       -        2     50.9% util   Partition rebuild from the committed flow
+halo_r35_rebuild_eco         hxu_halo ECO route    -58.4    -74.2     -3.5       -        0     50.9% util   Partition rebuild from the committed flow
+halo_r36_route               hxu_halo route        -        -         -          -        16332 -            Partition r36: route stage ended after iteration 0
+halo_r36_eco                 hxu_halo ECO route    -14.7    -43.3     -2.5       -        1     50.9% util   Partition r36: route stage ended after iteration 0
+halo_r36_swap                hxu_halo swap         +13.8    0.0       -2.5       -        -     50.9% util   Partition r36: route stage ended after iteration 0
+halo_r36_mend                hxu_halo mend         -        -         -          -        -     -            Partition r36: route stage ended after iteration 0
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -9,13 +9,11 @@ set_thread_count 9
 read_kit_lefs
 read_db $build/grt.odb
 
-# The ECO stage extracts these wires for its repair, and then routes the
-# whole block again from a fresh global route, so the wires serve that
-# extraction only. As at the top, the router ends after its first
-# iteration (iteration 0), which lays every net. Iterations 0 to 36 took
-# 9,865 s in run halo_r35_rebuild and ended with 2 violations, which the
-# ECO's route removed with every other wire.
-route_in_detail $build/reports 0
+# Violations reached 2 by the 33rd iteration and stayed there through the
+# 45th, at up to 27 minutes an iteration (run halo_r29_route), and 1 from
+# the 32nd on in run halo_r27_route. The ECO stage reroutes the nets of
+# what is left.
+route_in_detail $build/reports 36
 
 write_db $build/route.odb
 stage_runtime route $start
