@@ -154,6 +154,14 @@ See `signoff/pending` for every miss with its figure. Beside it:
   late clock pins; neither has run yet.
 - Flat timing of routed netlists, the top's scan flush, its physical check
   and the port-buffer check have not run on a top of the present RTL.
+- The build that held halo_r35 was lost; `make gds-halo abstract-halo`
+  builds the partition again with halo_r35's flow, whose rebuild
+  (halo_r35_rebuild) matched halo_r35 through its ECO route. A route
+  stage ended after iteration 0 (halo_r36) left one violation at a macro
+  pin that no later route removed, and its mend stage's route stopped on a
+  pin without an access point (record "Partition r36: route stage ended
+  after iteration 0"), so the route stage still runs 36 iterations (9,865 s in
+  halo_r35_rebuild) although the ECO stage routes the whole block again.
 - The partition's hold slack is +0.35 ps at FF in its sign-off
   (halo_signoff_r35), on the `rst_core_n` input, and flat timing has not
   been run on it.
