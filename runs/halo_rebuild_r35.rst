@@ -53,11 +53,56 @@ route's wire removal (``remove_every_wire``) and the route pass
 was all that was compared. The route pass's report procedure (``report_routed_stage``)
 wrote that report.
 
-2. Not run
+2. Second rebuild (halo_r35_rebuild2)
+=====================================
+
+Run halo_r35_rebuild2 is ``make gds-halo abstract-halo`` from an empty
+build folder with the partition flow of commit 49b5887, whose route stage
+and ECO route are again those of commit 6b429b6 (record "Partition r36:
+route stage ended after iteration 0"), at the same thread counts. From
+``reports/runtime.txt`` and the stages' reports:
+
+======================= ==============================================
+Stage                   Result
+======================= ==============================================
+Synthesis to global     16 s, 12 s, 89 s, 183 s, 105 s
+route
+Route stage             2 violations after iteration 36 (4,837 s)
+ECO edit                78 cells added, 4 resized (62 s); before
+                        repair setup -24.4 ps SS (TNS -75.4 ps), hold
+                        -2.5 ps FF
+ECO route               the whole block afresh (30,582 nets), no
+                        violation at its end, no DRC round (4,139 s);
+                        setup -58.4 ps SS (TNS -74.2 ps), hold -3.5 ps
+                        FF
+Swap                    46 s
+Mend                    2 drivers mended and ``test_mode`` buffered, 6
+                        nets routed again with no violation left (the
+                        router's iteration 4), 1,051 s; setup +12.2 ps
+                        SS, TNS 0, hold -4.5 ps FF, no pin over 272 ps
+Finish and views        41 s; 31,073 instances at 50.9%; views 30 s,
+                        26 s and 27 s a corner
+======================= ==============================================
+
+Every figure read is halo_r35's (record "Partition r35: sign-off under
+the shift-mode SDC, and top r5"), and the layout picture that the gds-halo
+target drew (``reports/layout.png``) is byte for byte
+``doc/images/hxu_halo_r35.png``. The machine ran the route stage in about
+half of halo_r35_rebuild's time.
+
+Its whole sign-off (run halo_signoff_r35_rebuild2, ``signoff run
+signoff/hxu_halo.toml --record -j 4`` into a folder of its own; its last
+check, mutants, ended at 829 s) reads SIGNOFF PASS: 27 checks pass, and frozen, antenna, rebuilt,
+levels, goals, faults and record do not apply. Its figures are
+halo_signoff_r35's: setup +8.3 ps (0.008349 ns) and hold +0.35 ps
+(0.000351 ns), 75.982 mW, cell area 4,706.5 um2, 31,304 timed endpoints,
+so ``runs/signoff.csv`` did not change.
+
+3. Not run
 ==========
 
-- The mend and finish stages, the GDS, the views and the partition's
-  sign-off of this rebuild. halo_r35's sign-off
-  (halo_signoff_r35, SIGNOFF PASS) stands for the partition; this rebuild
-  is not yet shown to equal it beyond the ECO edit.
-- The top, which needs the rebuilt partition's routed views.
+- The mend and later stages of the first rebuild, which the second
+  rebuild ran.
+- The partition's scan flush and physical check on the second rebuild.
+- The top on the rebuilt partition's views: its clock tree stage began
+  when the views were written, and had not ended when this was written.

@@ -80,7 +80,9 @@ earlier forms of that stage, before its commit) build the RTL of commit
 flat_place_r6_shift ran on commit 7ac6a54. halo_r35_rebuild ran the flow
 of commit 6b429b6. halo_r36 ran the flow of commit 921ebf1 through its
 first ECO route and DRC rounds, and that of commit 806df53 from its
-second ECO edit to the mend stage.
+second ECO edit to the mend stage. halo_r35_rebuild2 ran the flow of commit
+49b5887, and halo_signoff_r35_rebuild2 the sign-off configuration of
+commit 8ff20ea on it.
 
 Run table
 =========
@@ -312,4 +314,6 @@ halo_r36_route               hxu_halo route        -        -         -         
 halo_r36_eco                 hxu_halo ECO route    -14.7    -43.3     -2.5       -        1     50.9% util   Partition r36: route stage ended after iteration 0
 halo_r36_swap                hxu_halo swap         +13.8    0.0       -2.5       -        -     50.9% util   Partition r36: route stage ended after iteration 0
 halo_r36_mend                hxu_halo mend         -        -         -          -        -     -            Partition r36: route stage ended after iteration 0
+halo_r35_rebuild2            hxu_halo mend, GDS    +12.2    0.0       -4.5       -        0     50.9% util   Partition rebuild from the committed flow
+halo_signoff_r35_rebuild2    hxu_halo sign-off     +8.3     0.0       +0.35      -        0     4,707        Partition rebuild from the committed flow
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

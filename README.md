@@ -26,7 +26,11 @@ timing are not.
   commit f6eb1c8; the partition's RTL has not changed since commit
   12aaa67) reads SIGNOFF PASS (halo_signoff_r35, in
   `runs/signoff.csv`): setup +8.3 ps at SS, hold +0.35 ps at FF in both
-  modes.
+  modes. The partition built again from the committed flow of commit
+  49b5887 (halo_r35_rebuild2, record "Partition rebuild from the committed
+  flow") is halo_r35 again, figure for figure and in its layout picture,
+  and its whole sign-off (halo_signoff_r35_rebuild2) reads SIGNOFF PASS
+  with the same figures.
 - Top: the last finished top layout is top_r6, the RTL of commit 2365d94
   with the flow of commit f6eb1c8 and halo_r35's views (record "Top r6:
   the top of the mended commit handshake"). It reached GDS with no route
@@ -67,7 +71,7 @@ typical only, so every figure that rests on it is an estimate.
 | Partition placed WNS | about -50 ps | +26.2 ps | halo_r27_place |
 | Top placed WNS | about -50 ps | +16.6 ps, TNS 0, hold -9.1 ps | top_r6 |
 | Partition routed timing | met | setup +12.2 ps SS, TNS 0, hold -4.5 ps FF (flow's extraction, after the mend stage) | halo_r35 |
-| Partition sign-off, whole run | SIGNOFF PASS | PASS: 27 checks pass; setup +8.3 ps SS, hold +0.35 ps FF (both modes), 75.98 mW | halo_signoff_r35 |
+| Partition sign-off, whole run | SIGNOFF PASS | PASS: 27 checks pass; setup +8.3 ps SS, hold +0.35 ps FF (both modes), 75.98 mW | halo_signoff_r35, halo_signoff_r35_rebuild2 |
 | Top clock tree | partition pins 0.20 ns, registers balanced | open: partition pins 431.9 to 436.1 ps at SS after the tree, 454.1 to 473.9 ps at global route, 469.5 to 526.3 ps finished (u_halo_n3 and u_halo_s3 latest); the trunk from the clock port at the die's east edge cannot meet 0.20 ns at SS | top_r6 |
 | Top global route | no overflow | open: 70 overflowed edges left to the detailed router; setup -150.8 ps SS after the stage's repair (east arbiter), hold -28.0 ps FF | top_r6 |
 | Top detailed route | no violation | 0 after the ECO stage's whole route, at iteration 14 (12,090 s at 14 threads) | top_r6 |
@@ -154,14 +158,12 @@ See `signoff/pending` for every miss with its figure. Beside it:
   late clock pins; neither has run yet.
 - Flat timing of routed netlists, the top's scan flush, its physical check
   and the port-buffer check have not run on a top of the present RTL.
-- The build that held halo_r35 was lost; `make gds-halo abstract-halo`
-  builds the partition again with halo_r35's flow, whose rebuild
-  (halo_r35_rebuild) matched halo_r35 through its ECO route. A route
-  stage ended after iteration 0 (halo_r36) left one violation at a macro
-  pin that no later route removed, and its mend stage's route stopped on a
-  pin without an access point (record "Partition r36: route stage ended
-  after iteration 0"), so the route stage still runs 36 iterations (9,865 s in
-  halo_r35_rebuild) although the ECO stage routes the whole block again.
+- The partition's route stage still runs 36 iterations (4,837 s in
+  halo_r35_rebuild2) although the ECO stage routes the whole block again:
+  ended after iteration 0 (halo_r36, record "Partition r36: route stage
+  ended after iteration 0"), it led to one violation at a macro pin that no
+  later route removed, and the mend stage's route then stopped on a pin
+  without an access point.
 - The partition's hold slack is +0.35 ps at FF in its sign-off
   (halo_signoff_r35), on the `rst_core_n` input, and flat timing has not
   been run on it.
