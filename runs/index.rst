@@ -82,7 +82,8 @@ of commit 6b429b6. halo_r36 ran the flow of commit 921ebf1 through its
 first ECO route and DRC rounds, and that of commit 806df53 from its
 second ECO edit to the mend stage. halo_r35_rebuild2 ran the flow of commit
 49b5887, and halo_signoff_r35_rebuild2 the sign-off configuration of
-commit 8ff20ea on it.
+commit 8ff20ea on it. top_r7 and the probe pin_uncertainty ran the top's flow
+of commit 6d12681.
 
 Run table
 =========
@@ -316,4 +317,8 @@ halo_r36_swap                hxu_halo swap         +13.8    0.0       -2.5      
 halo_r36_mend                hxu_halo mend         -        -         -          -        -     -            Partition r36: route stage ended after iteration 0
 halo_r35_rebuild2            hxu_halo mend, GDS    +12.2    0.0       -4.5       -        0     50.9% util   Partition rebuild from the committed flow
 halo_signoff_r35_rebuild2    hxu_halo sign-off     +8.3     0.0       +0.35      -        0     4,707        Partition rebuild from the committed flow
+top_r7_place                 hxu_top  placement    +16.6    0.0       -9.1       -        -     67% util     Top r7: the top built again on the rebuilt partition
+top_r7_cts                   hxu_top  clock tree   +12.9    0.0       +9.7       -        -     67.2% util   Top r7: the top built again on the rebuilt partition
+top_r7_grt                   hxu_top  global route -        -         -          -        -     -            Top r7: the top built again on the rebuilt partition
+pin_uncertainty              hxu_top  probe        -        -         -          -        -     -            Top r7: the top built again on the rebuilt partition
 ============================ ======== ============ ======== ========= ========== ======== ===== ============ ==================================

@@ -155,7 +155,9 @@ See `signoff/pending` for every miss with its figure. Beside it:
   threads), the swap, the hold stage and the finish stage. The ECO stage
   now pads the core reset register for shift-mode hold and repairs hold
   at u_halo_n3's and u_halo_s3's pins with a margin of 40 ps for their
-  late clock pins; neither has run yet.
+  late clock pins; neither has run yet. Its rebuild top_r7 (record "Top
+  r7: the top built again on the rebuilt partition") repeated top_r6's
+  figures through the clock tree and the global route before its repair.
 - Flat timing of routed netlists, the top's scan flush, its physical check
   and the port-buffer check have not run on a top of the present RTL.
 - The partition's route stage still runs 36 iterations (4,837 s in
